@@ -1,0 +1,16 @@
+// Latch-based clock gate with a scan enable.
+module dcu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .GATE (enable),
+    .SCE  (scan_en),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
