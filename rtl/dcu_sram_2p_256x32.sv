@@ -9,6 +9,8 @@ module dcu_sram_2p_256x32 (
   output logic [31:0] read_data
 );
 
+  logic [31:0] unused_write_port_data;
+
   // Port A writes and port B reads. The macro has no collision logic, so the
   // user must never read and write one address at the same edge.
   RM_IHPSG13_2P_256x32_c2_bm_bist macro (
@@ -19,7 +21,7 @@ module dcu_sram_2p_256x32 (
     .A_ADDR      (write_addr),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (unused_write_port_data),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
