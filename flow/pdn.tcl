@@ -1,0 +1,46 @@
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/floorplan.odb
+source [file join [file dirname [info script]] kit.tcl]
+
+# SUPPLY NETS
+# The SRAM array supply joins the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 straps run north-south over the whole core and are the block's
+# supply pins, for the chip to join from TopMetal2. Metal5 carries signals as
+# well, so its straps over the logic are sparse. Each lies right above a rail
+# of its own net, because elsewhere it would cut the rails' via stacks to
+# TopMetal1: VSS rails lie on even row boundaries and VDD rails on odd ones.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {6.0 6.0} -spacings {3.0 3.0} -core_offsets {6.0 6.0}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set row 3.78
+add_pdn_stripe -grid core -layer Metal5 -nets VDD -width 2.0 -pitch [expr {40 * $row}] -offset [expr {21 * $row - 1.0}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -nets VSS -width 2.0 -pitch [expr {40 * $row}] -offset [expr {40 * $row - 1.0}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.6 -pitch 75.6 -offset 18.9 -spacing 34.2 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# MACRO GRIDS
+# The SRAM supply pins run north-south on Metal4, so Metal5 straps cross them
+# over each macro and join the TopMetal1 straps above.
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0} -starts_with POWER
+add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0 -spacing 8.0
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/pdn.odb
