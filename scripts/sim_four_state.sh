@@ -1,0 +1,140 @@
+#!/bin/bash
+set -uo pipefail
+
+fail() {
+  echo "FAIL sim_four_state: $*"
+  exit 1
+}
+
+netlist=${1:-}
+work=${2:-build/checks/four_state}
+cycles=${CHECK_CYCLES:-200}
+reset_cycles=${RESET_CYCLES:-4}
+clock_to_q=${CLOCK_TO_Q_NS:-0.1}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+[ -f "$netlist" ] || fail "netlist '$netlist' not found (usage: sim_four_state.sh NETLIST [WORK_DIR])"
+for tool in iverilog vvp; do
+  command -v $tool > /dev/null || fail "$tool not installed"
+done
+mkdir -p "$work" || fail "cannot make $work"
+
+# CELL MODELS
+# With zero delays, Icarus lets a flop behind a deeper branch of the clock tree
+# take the value that its driver loaded at the same edge. A copy of the kit
+# model with a small delay on every flop and latch output keeps each edge's
+# data in place; clock gates and buffers stay at zero delay.
+model=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+[ -f "$model" ] || fail "kit model $model not found"
+awk -v delay="$clock_to_q" '
+  /^module/ { name = $2 }
+  name ~ /^sg13g2_(s?df|dl)/ && /buf \(Q/ { sub(/buf \(Q/, "buf #(" delay ") (Q"); patched++ }
+  { print }
+  END { if (!patched) exit 1 }
+' "$model" > "$work/sg13g2_stdcell_delayed.v" || fail "no flop output found to delay in $model"
+sram_models=()
+for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+             RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist; do
+  sram_models+=("$kit/sg13g2_sram/verilog/$macro.v")
+done
+sram_models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+              "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+for file in "${sram_models[@]}"; do
+  [ -f "$file" ] || fail "kit model $file not found"
+done
+
+# BENCH
+# Idle inputs, both resets from the first nanosecond for their minimum length
+# with clocks running, then a few shots and one register read. Every control
+# output is sampled at each falling edge of its clock.
+cat > "$work/four_state_bench.sv" <<EOF
+\`timescale 1ns/10ps
+module four_state_bench;
+  localparam real CLK_NS = 7.30;
+  localparam real CFG_NS = 20.0;
+  logic clk = 0, cfg_clk = 0, rst_n = 1, cfg_rst_n = 1;
+  logic shot_valid = 0, shot_marker = 0, reg_req = 0, reg_write = 0;
+  logic test_mode = 0, scan_en = 0;
+  logic [79:0] shot_data = '0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [7:0] scan_in = '0;
+  wire shot_ready, dac_valid, reg_ack;
+  wire [107:0] dac_data;
+  wire [31:0] reg_rdata;
+  wire [7:0] scan_out;
+  integer samples = 0, unknown = 0, checking = 0, shots = 0, acks = 0;
+
+  coconut_dcu dut (.*);
+
+  always #(CLK_NS / 2) clk = ~clk;
+  always #(CFG_NS / 2) cfg_clk = ~cfg_clk;
+
+  task automatic sample(input string name, input logic [7:0] value);
+    samples++;
+    if (\$isunknown(value)) begin
+      unknown++;
+      if (unknown <= 20) \$display("UNKNOWN %s = %b at %0.2f ns", name, value, \$realtime);
+    end
+  endtask
+
+  always @(posedge clk) if (checking && shot_valid && shot_ready === 1'b1) shots++;
+  always @(posedge reg_ack) if (checking) acks++;
+
+  always @(negedge clk) if (checking) begin
+    sample("shot_ready", shot_ready);
+    sample("dac_valid", dac_valid);
+    sample("scan_out", scan_out);
+  end
+  always @(negedge cfg_clk) if (checking) begin
+    sample("reg_ack", reg_ack);
+    sample("scan_out", scan_out);
+  end
+
+  initial begin
+    #1 rst_n = 0;
+    cfg_rst_n = 0;
+    fork
+      begin repeat ($reset_cycles) @(posedge clk); #(CLK_NS / 4) rst_n = 1; end
+      begin repeat ($reset_cycles) @(posedge cfg_clk); #(CFG_NS / 4) cfg_rst_n = 1; end
+    join
+    checking = 1;
+    \$display("RESET released at %0.2f ns", \$realtime);
+    fork
+      begin
+        repeat (8) begin
+          @(negedge clk) shot_valid = 1;
+          for (int wait_cycles = 0; wait_cycles < 50; wait_cycles++) begin
+            @(posedge clk);
+            if (shot_ready === 1'b1) break;
+          end
+          @(negedge clk) shot_valid = 0;
+        end
+      end
+      begin
+        @(negedge cfg_clk) reg_req = 1;
+        for (int wait_cycles = 0; wait_cycles < 50 && reg_ack !== 1'b1; wait_cycles++) @(posedge cfg_clk);
+        @(negedge cfg_clk) reg_req = 0;
+        for (int wait_cycles = 0; wait_cycles < 50 && reg_ack !== 1'b0; wait_cycles++) @(posedge cfg_clk);
+      end
+    join
+    repeat ($cycles) @(posedge clk);
+    \$display("RESULT samples %0d unknown %0d shots %0d acks %0d", samples, unknown, shots, acks);
+    \$finish;
+  end
+endmodule
+EOF
+
+# RUN
+iverilog -g2012 -DFUNCTIONAL -o "$work/four_state.vvp" -s four_state_bench \
+  "$work/four_state_bench.sv" "$netlist" "$work/sg13g2_stdcell_delayed.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "${sram_models[@]}" \
+  > "$work/compile.log" 2>&1 || fail "iverilog failed, see $work/compile.log: $(grep -m1 -i error "$work/compile.log")"
+timeout 1800 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1 || fail "vvp failed or timed out, see $work/sim.log"
+grep '^UNKNOWN' "$work/sim.log"
+result=$(grep '^RESULT' "$work/sim.log") || fail "no result line in $work/sim.log"
+read -r _ _ samples _ unknown _ shots _ acks <<< "$result"
+[ "$samples" -gt 0 ] 2>/dev/null || fail "no sample taken ($result)"
+if [ "$unknown" -ne 0 ]; then
+  fail "$unknown of $samples samples of shot_ready, dac_valid, reg_ack, scan_out unknown after reset ($reset_cycles cycles of each clock, flop outputs delayed $clock_to_q ns)"
+fi
+echo "PASS sim_four_state: $samples samples of shot_ready, dac_valid, reg_ack, scan_out over $cycles cycles after reset ($reset_cycles cycles of each clock), none X or Z ($shots shots taken, $acks register acknowledges); flop outputs delayed $clock_to_q ns"
