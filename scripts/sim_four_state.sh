@@ -128,7 +128,7 @@ EOF
 iverilog -g2012 -DFUNCTIONAL -o "$work/four_state.vvp" -s four_state_bench \
   "$work/four_state_bench.sv" "$netlist" "$work/sg13g2_stdcell_delayed.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "${sram_models[@]}" \
-  > "$work/compile.log" 2>&1 || fail "iverilog failed, see $work/compile.log: $(grep -m1 -i error "$work/compile.log")"
+  > "$work/compile.log" 2>&1 || fail "iverilog failed, see $work/compile.log: $(grep -v -m1 'ifnone\|Timing checks' "$work/compile.log")"
 timeout 1800 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1 || fail "vvp failed or timed out, see $work/sim.log"
 grep '^UNKNOWN' "$work/sim.log"
 result=$(grep '^RESULT' "$work/sim.log") || fail "no result line in $work/sim.log"
