@@ -176,7 +176,7 @@ set test_left [expr {[lindex [edge_of $queue1] 2] + $halo}]
 set_io_pin_constraint -region bottom:$test_left-$die_width \
   -pin_names [ports_matching {clk rst_n test_mode scan_*}]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 1
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 1 -min_distance_in_tracks
 
 # REPORT
 set report [open $build_dir/floorplan.txt w]

@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1: VSS rails lie on even row boundaries and VDD rails on odd ones.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {6.0 6.0} -spacings {3.0 3.0} -core_offsets {6.0 6.0}
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 set row 3.78
 add_pdn_stripe -grid core -layer Metal5 -nets VDD -width 2.0 -pitch [expr {40 * $row}] -offset [expr {21 * $row - 1.0}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -nets VSS -width 2.0 -pitch [expr {40 * $row}] -offset [expr {40 * $row - 1.0}] -extend_to_core_ring

@@ -74,9 +74,27 @@ insbuf -buf sg13g2_buf_1 A X
 tee -o $build_dir/synth_check.txt check -assert -mapped
 tee -o $build_dir/synth_stat.txt stat {*}$liberty_args
 
-# Buffers from ABC are removed at the floorplan, so count without them too.
-select -set abc_buffers t:sg13g2_buf_*
-tee -o $build_dir/synth_buffers.txt stat {*}$liberty_args @abc_buffers
-select -clear
+# Buffers from ABC are removed at the floorplan, so cells and area are also
+# counted without them.
+proc counts {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regexp {(\d+)\s+\S+\s+cells\n} $text -> cells
+  regexp {Chip area for module '\\coconut_dcu': ([0-9.]+)} $text -> area
+  return [list $cells $area]
+}
+tee -q -o $build_dir/synth_stat_logic.txt stat {*}$liberty_args t:* t:RM_* %d t:sg13g2_buf_* %d
+tee -q -o $build_dir/synth_stat_flops.txt stat {*}$liberty_args t:*df*
+lassign [counts $build_dir/synth_stat.txt] all_cells all_area
+lassign [counts $build_dir/synth_stat_logic.txt] logic_cells logic_area
+lassign [counts $build_dir/synth_stat_flops.txt] flops flop_area
+set report [open $build_dir/cell_count.txt w]
+puts $report "cells_with_macros_and_buffers $all_cells"
+puts $report "cells_without_buffers $logic_cells"
+puts $report "cell_area_without_buffers_um2 $logic_area"
+puts $report "flops $flops"
+puts $report "flop_area_um2 $flop_area"
+close $report
 
 write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v

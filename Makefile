@@ -1,0 +1,96 @@
+# Coconut-DCU build. Each flow stage writes its database into $(BUILD_DIR)
+# and runs again only when the content of its inputs or settings changes.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+# FLOW SETTINGS
+EVAL_MULTIPLIERS ?= 9
+CLOCK_PERIOD_NS ?= 7.30
+UTILIZATION ?= 0.56
+# Set to freeze the outline (um); empty sizes the die from the netlist.
+DIE_HEIGHT ?=
+THREADS ?= 8
+BUILD_DIR ?= build/flow/m$(EVAL_MULTIPLIERS)
+RTL_FILES ?= rtl/dcu_pkg.sv $(filter-out rtl/dcu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/coconut_dcu_func.sdc
+SDC_SHIFT := constraints/coconut_dcu_scan_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/coconut_dcu_common.sdc
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+FLOW_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EVAL_MULTIPLIERS=$(EVAL_MULTIPLIERS) \
+  CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) UTILIZATION=$(UTILIZATION) DIE_HEIGHT=$(DIE_HEIGHT) \
+  SDC_FUNC=$(SDC_FUNC) TMPDIR=/tmp
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's input files and settings. It is rewritten
+# only when that hash changes, so a stage depends on its stamp's date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn place cts route cell-counts clean-flow
+
+# FLOW STAGES
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES) $(EVAL_MULTIPLIERS) $(CLOCK_PERIOD_NS))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	$(FLOW_ENV) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	@grep -A3 "Chip area" $(BUILD_DIR)/synth_stat.txt | head -3
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl,$(UTILIZATION) $(DIE_HEIGHT))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
+	@cat $(BUILD_DIR)/floorplan.txt
+
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/pdn.tcl flow/kit.tcl,)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl > $(BUILD_DIR)/pdn.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/stitch.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/place.log; exit 1; }
+	@cat $(BUILD_DIR)/place_summary.txt
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
+
+# Synthesis at both multiplier counts, for the area decision
+cell-counts:
+	$(MAKE) synth EVAL_MULTIPLIERS=6
+	$(MAKE) synth EVAL_MULTIPLIERS=9
+	@for m in 6 9; do echo "EVAL_MULTIPLIERS=$$m"; cat build/flow/m$$m/cell_count.txt; done
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
