@@ -8,11 +8,11 @@ package dcu_pkg;
 
   // RESULT EDGES, COUNTED FROM THE QUEUE READ EDGE
   function automatic int eval_x_edge(input int multipliers);
-    return (multipliers == 6) ? 12 : 8;
+    return (multipliers == 6) ? 9 : 8;
   endfunction
 
   function automatic int eval_y_edge(input int multipliers);
-    return (multipliers == 6) ? 12 : 9;
+    return 9;
   endfunction
 
   function automatic int dac_edge(input int multipliers);
