@@ -20,13 +20,14 @@ done
 mkdir -p "$work" || fail "cannot make $work"
 
 # CHAIN LENGTHS
-# One line per chain in the flow's report: "chain N length L ..."
+# The stitching step's log has one line per chain, "scan chain N: L flops, ...",
+# among lines of its own that are left alone.
 lengths=()
 while read -r line; do
-  [ -z "$line" ] && continue
-  if [[ $line =~ ^chain\ ([0-9]+)\ length\ ([0-9]+) ]]; then
+  if [[ $line =~ ^scan\ chain\ ([0-9]+):\ ([0-9]+)\ flops ]]; then
+    [ -z "${lengths[${BASH_REMATCH[1]}]:-}" ] || fail "chain ${BASH_REMATCH[1]} twice in $chain_report"
     lengths[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
-  else
+  elif [[ $line =~ ^scan\ chain ]]; then
     fail "unparsed line in $chain_report: $line"
   fi
 done < "$chain_report"
