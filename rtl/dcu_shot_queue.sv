@@ -122,6 +122,10 @@ module dcu_shot_queue
     end
   end
 
+  // The macro has no collision logic.
+  assert property (@(posedge clk) disable iff (!rst_n_sync)
+    !(write_shot && queue_read && (write_address[7:0] == read_address[7:0])));
+
   // READ CAPTURE
   logic read_pending;
   logic capture_clk;
