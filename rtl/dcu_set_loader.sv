@@ -105,6 +105,8 @@ module dcu_set_loader (
   logic [1:0]   mem_enable;
   logic         mem_write;
   logic [7:0]   mem_addr;
+  logic [17:0]  mem_write_value;
+  logic [6:0]   mem_write_slot;
   logic [127:0] mem_write_data;
   logic [127:0] mem_write_mask;
   logic         write_clk;
@@ -114,7 +116,7 @@ module dcu_set_loader (
     else if (load_next) mem_enable <= 2'b11;
     else if (access_issue) mem_enable <= access_macros;
     else mem_enable <= 2'b00;
-    mem_write <= ~load_next & coef_write;
+    mem_write <= access_issue & coef_write;
     mem_addr <= load_next ? {start ? list_head_set : load_set, row_next} : coef_addr[10:3];
   end
 
@@ -126,9 +128,19 @@ module dcu_set_loader (
   );
 
   always_ff @(posedge write_clk) begin
-    mem_write_data <= {110'd0, coef_wdata} << (18 * access_slot);
-    mem_write_mask <= {110'd0, 18'h3ffff} << (18 * access_slot);
+    mem_write_value <= coef_wdata;
+    mem_write_slot <= 7'd1 << access_slot;
   end
+
+  // The value is repeated in every slot and the mask picks one, so that the
+  // macro inputs need no shifter.
+  for (genvar k = 0; k < 7; k++) begin : slot_lane
+    assign mem_write_data[18*k +: 18] = mem_write_value;
+    assign mem_write_mask[18*k +: 18] = {18{mem_write_slot[k]}};
+  end
+
+  assign mem_write_data[127:126] = 2'b00;
+  assign mem_write_mask[127:126] = 2'b00;
 
   // COEFFICIENT MACROS
   logic [127:0] mem_read_data;
