@@ -17,7 +17,11 @@ set spef ""
 if {[info exists ::env(SPEF)]} {
   set spef $::env(SPEF)
 }
-foreach path [concat $::env(ODB) $sdc $spef flow/kit.tcl flow/reports.tcl] {
+set stage_table flow/reports.tcl
+if {[info exists ::env(STAGE_TABLE)]} {
+  set stage_table $::env(STAGE_TABLE)
+}
+foreach path [concat $::env(ODB) $sdc $spef flow/kit.tcl $stage_table] {
   if {![file isfile $path]} {
     fail "$path not found"
   }
@@ -48,9 +52,9 @@ if {$spef ne ""} {
 
 # STAGE TABLE
 # The flow's reports name each stage by the registers that capture it.
-source flow/reports.tcl
+source $stage_table
 if {![info exists evaluator_stages] || [llength $evaluator_stages] < 2} {
-  fail "flow/reports.tcl gives no evaluator stage table"
+  fail "$stage_table gives no evaluator stage table"
 }
 set registers [dict create]
 foreach cell [all_registers -cells] {
