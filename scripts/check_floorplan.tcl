@@ -45,7 +45,6 @@ foreach path [concat $placed_odb $floorplan_odb $settings] {
 }
 read_db $placed_odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
