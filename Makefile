@@ -3,6 +3,7 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
 
 # FLOW SETTINGS
 EVAL_MULTIPLIERS ?= 9
@@ -11,6 +12,7 @@ UTILIZATION ?= 0.56
 # Set to freeze the outline (um); empty sizes the die from the netlist.
 DIE_HEIGHT ?=
 THREADS ?= 8
+PLACE_DENSITY ?= 0.60
 BUILD_DIR ?= build/flow/m$(EVAL_MULTIPLIERS)
 RTL_FILES ?= rtl/dcu_pkg.sv $(filter-out rtl/dcu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/coconut_dcu_func.sdc
@@ -20,7 +22,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/coconut_dcu_common.sdc
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EVAL_MULTIPLIERS=$(EVAL_MULTIPLIERS) \
   CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) UTILIZATION=$(UTILIZATION) DIE_HEIGHT=$(DIE_HEIGHT) \
-  SDC_FUNC=$(SDC_FUNC) TMPDIR=/tmp
+  SDC_FUNC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY) TMPDIR=/tmp
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's input files and settings. It is rewritten
@@ -65,12 +67,12 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	  || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/stitch.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/stitch.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/place.log; exit 1; }
-	@cat $(BUILD_DIR)/place_summary.txt
+	@cat $(BUILD_DIR)/place.summary.txt
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)

@@ -20,13 +20,13 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # SCAN PORTS
 # Chain 7 holds the cfg_clk flops, chains 0 to 6 the clk flops.
-set shift_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
-set shift_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+set compute_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 10.0 [get_ports $shift_chains]
-set_input_delay {*}$outside -min 0.0 [get_ports $shift_chains]
-set_output_delay {*}$outside -max 10.0 [get_ports $shift_outputs]
-set_output_delay {*}$outside -min 0.0 [get_ports $shift_outputs]
+set_input_delay {*}$outside -max 10.0 $compute_scan_inputs
+set_input_delay {*}$outside -min 0.0 $compute_scan_inputs
+set_output_delay {*}$outside -max 10.0 $compute_scan_outputs
+set_output_delay {*}$outside -min 0.0 $compute_scan_outputs
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]

@@ -1,0 +1,117 @@
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [info script]]
+read_db $build_dir/pdn.odb
+source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
+set report_prefix $build_dir/place
+file delete $report_prefix.summary.txt
+set failures {}
+
+# CONSTRAINTS
+# A name in the SDC that matches nothing only warns, so the warnings are
+# caught and counted as failures.
+sta::redirect_string_begin
+read_sdc $::env(SDC_FUNC)
+set sdc_messages [sta::redirect_string_end]
+puts $sdc_messages
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp -nocase {warning|error} $line]} {
+    lappend failures "sdc: $line"
+  }
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven placement is left off: with scan flops it stalls on this kit.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+
+# HIGH-FANOUT REGISTERS BEFORE REPAIR
+set fanout_drivers [register_fanouts 24]
+
+# SCAN CHAINS
+source $flow_dir/stitch.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+global_connect
+
+# CHECKS
+# The flow stops here on an unconstrained endpoint, an illegal macro or an
+# unconnected supply pin.
+sta::redirect_string_begin
+check_placement -verbose
+set placement_messages [sta::redirect_string_end]
+if {[regexp -nocase {error|violation} $placement_messages]} {
+  lappend failures "placement: [string trim $placement_messages]"
+}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_messages [string trim [sta::redirect_string_end]]
+if {$setup_messages ne ""} {
+  lappend failures "constraints: [lrange [split $setup_messages \n] 0 20]"
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      }
+    }
+  }
+  if {![$master isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {!$inside || [$inst getOrient] ni {R0 MX} || $x % $grid || $y % $grid || ![$inst isFixed]} {
+    lappend failures "macro: [$inst getName] at ($x $y) [$inst getOrient] is not legal"
+  }
+}
+foreach a $macros {
+  foreach b $macros {
+    set p [$a getBBox]
+    set q [$b getBBox]
+    if {$a ne $b && [$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+      lappend failures "macro: [$a getName] overlaps [$b getName]"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "supply: $net grid $message"
+  }
+}
+
+# TIMING AT THE SLOW CORNER
+write_db $build_dir/place_unchecked.odb
+estimate_parasitics -placement
+report_timing_summary place
+report_stages
+report_fanouts $fanout_drivers
+report_design_area >> $report_prefix.summary.txt
+summary "scan chains: [llength $chains], lengths [lmap chain $chains {llength $chain}]"
+
+if {$failures ne ""} {
+  foreach failure $failures {
+    summary "FAIL $failure"
+  }
+  exit 1
+}
+summary "place checks passed"
+write_verilog $build_dir/place.v
+write_db $build_dir/place.odb
