@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was worked
+as a concrete failing case. The fix is in the specification and the RTL,
+and the last column names the bench run (``+test=NAME``) or script that
+covers it. A second reading of the plan added R-1 and R-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Markers for sets 3 and 7 back to back, then a shot: set 3 is loaded,
+       no shot ever copies it, and the shadow never frees, so the shot
+       stalls for ever. A trailing marker, an idle gap and a new marker
+       fail the same way.
+     - serious
+     - A marker records the queue address of the next shot. A marker with
+       no shot since the previous one replaces it, and a load already
+       started for the replaced set restarts. The set number travels with
+       the first shot and every copy asserts it.
+     - ``fields``: 2 and 3 consecutive markers (equal and different sets),
+       trailing marker, queue empty and full, watchdog on ``dac_valid``
+   * - DR-2
+     - With markers in the queue, issue cannot see that the next entry is a
+       marker in time. Waiting costs cycles, and always reading overwrites
+       the capture flops that the previous shot still needs.
+     - serious
+     - Markers take no queue entry. The marker list holds the first-shot
+       address and set, and issue tags the first shot of a field by
+       address.
+     - ``fields``: a marker after every 1 to 5 shots with the queue kept
+       non-empty, results bit-exact
+   * - DR-3
+     - Freeing the shadow only after level 3 has copied makes the next set
+       ready 10 to 13 cycles after a field starts, so fields under 5 to 7
+       shots stall.
+     - serious
+     - Rows arranged by consumer and each freed when its consumer has
+       copied. Fields of two or more shots run at full rate, and the cost
+       of a one-shot field is stated.
+     - ``fieldrate``: a new set every 2, 3 and 4 shots at 500 shots per
+       kcycle, bit-exact
+   * - DR-4
+     - One recoded v register feeds all levels, but three shots are in the
+       evaluator at once, so level 2 would use the next shot's v.
+     - serious
+     - Recoded u and v travel with the shot, one copy per level.
+     - ``extremes``: v alternating in sign between shots at full rate
+   * - DR-5
+     - A cut between the partial products and the final add gives a first
+       stage of about 6.1 ns and a second of 2.6 to 3.8 ns, which breaks
+       the 25% rule and leaves 0.3 ns of slack.
+     - serious
+     - Cut inside the compression tree for two equal stages, position as a
+       row of level 3's tree, saturation after level 3's adder, recoding
+       in the transport stage.
+     - Per-stage timing on the placed design, and the routed slow-corner
+       stage table (slowest minus fastest at most 1.825 ns)
+   * - DR-6
+     - The settling step at edge 1 sits in the queue macro's read cycle,
+       where 5.3 to 5.6 ns of clock-to-output leaves about 1 ns for 4 to
+       5 ns of logic.
+     - serious
+     - Step registered at edge 2 from the capture flops, log bin at edge 3.
+     - Placed timing shows no logic between a macro output and its capture
+       flop; ``extremes``: known steps between back-to-back shots
+   * - DR-7
+     - Six multipliers kept within their levels give four cycles per shot,
+       not three.
+     - serious for six multipliers
+     - Multipliers shared across levels with a 3:1 operand mux on a fixed
+       schedule within the 14-cycle cap.
+     - The six-multiplier bench (333 shots per kcycle, bit-exact) and the
+       cell counts at 6 and 9 in the run table
+   * - DR-8
+     - At a field change the new set is copied while the last shot of the
+       old field is still in a second stage, so that shot gets new values.
+     - moderate
+     - Every coefficient enters its level's first stage. X coefficients
+       are copied in the shot's X cycle and Y coefficients in its Y cycle.
+     - ``fields``: field change at full rate with sets that differ in
+       every coefficient, subfield Y included
+   * - DR-9
+     - ``rst_n`` just after a table-write edge clears the port select while
+       the macro's hold window is open, so a stray word is written.
+     - moderate
+     - Flops that drive macro enables, address, data and mask have no
+       asynchronous reset.
+     - The netlist query in CI; ``reset_clk``: ``rst_n`` during table
+       writes, target and neighbouring words read back
+   * - DR-10
+     - ``cfg_rst_n`` between the two synchronizer edges clears the held
+       address and data while the compute side takes them, so 0 is written
+       to address 0. ``rst_n`` can clear held read data the same way.
+     - moderate
+     - Held address, write flag, write data and read data take no reset and
+       load only at the start of a transfer.
+     - ``reset_cfg`` and ``reset_clk``: resets swept across a write and a
+       read, only the old or new word is seen
+   * - DR-11
+     - 1,800 by 1,220 um is 1.475:1.
+     - moderate
+     - The die is held at exactly 1.5:1 and the core derived from it.
+     - The CI floorplan check (die ratio and 56% utilization)
+   * - R-1
+     - ``rst_n`` falls just before a ``clk`` edge during a register write.
+       Asynchronously reset state that selects the address clears at once
+       and reaches the reset-free macro-input flops inside their setup
+       window, so the enable flop still writes while the address flops
+       take new values.
+     - serious
+     - State in the compute domain that feeds macro-input flops or their
+       clock-gate enables takes a synchronous reset, whose assertion is
+       synchronized as well as its release.
+     - ``reset_clk``: ``rst_n`` during table writes; the netlist query in
+       CI
+   * - R-2
+     - Write A is acknowledged with ``reg_req`` still high and ``rst_n``
+       pulses. The compute side repeats A, the requester starts B, and the
+       late acknowledge of A is taken for B, so B is lost.
+     - serious
+     - The compute side copies the held request when it starts. If the
+       synchronized request falls before it acknowledges, it finishes
+       without acknowledging and treats the next request as new. The front
+       end keeps ``reg_ack`` high until the compute side's acknowledge has
+       fallen.
+     - ``reset_clk``: write A, ``rst_n`` pulse, write B, read back both
