@@ -27,6 +27,7 @@ report_timing_summary tree
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, with a small
 # hold margin for the parasitics that routing adds.
+set_max_transition 0.6 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03

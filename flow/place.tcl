@@ -31,7 +31,11 @@ set fanout_drivers [register_fanouts 24]
 source $flow_dir/stitch.tcl
 
 # ELECTRICAL REPAIR
+# The kit's slew limit of 2.5 ns lets repair leave a small buffer on a long
+# wire, which cost over a nanosecond on the read record, so the flow repairs
+# to a tighter limit of its own.
 estimate_parasitics -placement
+set_max_transition 0.6 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
