@@ -50,8 +50,10 @@ module dcu_set_loader (
   logic       load_next;
   logic [1:0] row_next;
 
+  logic       write_hit;                  // a register write went to the set being loaded
+
   assign restart = load_owned & ~issue_pop & list_head_valid
-                 & (list_head_replaced | (list_head_set != load_set));
+                 & (list_head_replaced | (list_head_set != load_set) | write_hit);
   assign start = list_head_valid & ~issue_pop & (~load_owned | restart)
                & (~load_busy | (load_row == 2'd3) | restart);
   assign load_next = start | (load_busy & (load_row != 2'd3) & ~restart);
@@ -75,9 +77,9 @@ module dcu_set_loader (
     end
   end
 
-  // A tagged shot may be read once the read of row 2 is at the macro, because
-  // rows 2 and 3 then arrive by the edges at which their first copies take them.
-  assign set_ready = load_owned & ~restart & (~load_busy | load_row[1]);
+  // The issue decides two cycles ahead of the queue read, and the read of row 2
+  // must reach the macro by that edge, so readiness starts with the read of row 1.
+  assign set_ready = load_owned & ~restart & (~load_busy | (load_row != 2'd0));
 
   // REGISTER ACCESS
   logic       access_busy;
@@ -94,9 +96,16 @@ module dcu_set_loader (
   assign access_macros[1] = ~access_reserved & (access_slot >= 3'd3);
   assign access_issue = coef_req & ~access_busy & ~load_next;
 
+  // A write to the set of the list head reloads it, so that a write finished
+  // before the field's first shot is read always reaches that field.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) access_busy <= 1'b0;
-    else access_busy <= access_issue | (access_busy & ~coef_done);
+    if (!rst_sync_n) begin
+      access_busy <= 1'b0;
+      write_hit <= 1'b0;
+    end else begin
+      access_busy <= access_issue | (access_busy & ~coef_done);
+      write_hit <= access_issue & coef_write & ~access_reserved & (coef_addr[10:5] == load_set);
+    end
   end
 
   // MACRO DRIVERS
@@ -291,6 +300,20 @@ module dcu_set_loader (
     end
   end
 
+  // An overwrite is reported one cycle late and only if the loader is still out
+  // of reset then, because the consumers reset one edge earlier and drop the
+  // copies that they owed.
+  logic [3:0] overwrite;
+  logic [3:0] overwrite_seen;
+
+  for (genvar k = 0; k < 4; k++) begin : overwrite_check
+    assign overwrite[k] = shadow_write[k] & (due_count[k] != 2'd0)
+                        & ~(row_copied[k] & (due_count[k] == 2'd1))
+                        & (capture_cycle.generation != due_generation[k][row_copied[k] ? 1 : 0]);
+  end
+
+  always_ff @(posedge clk) overwrite_seen <= rst_sync_n ? overwrite : 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       if (issue_pop) begin
@@ -301,10 +324,7 @@ module dcu_set_loader (
           assert (due_count[k] != 2'd0 && shadow_loaded[k] && row_generation[k] == due_generation[k][0])
             else $error("row %0d copied before the load of its shot wrote it", k);
         end
-        if (shadow_write[k] && due_count[k] != 2'd0 && !(row_copied[k] && due_count[k] == 2'd1)) begin
-          assert (capture_cycle.generation == due_generation[k][row_copied[k] ? 1 : 0])
-            else $error("row %0d overwritten before its consumers copied it", k);
-        end
+        assert (!overwrite_seen[k]) else $error("row %0d overwritten before its consumers copied it", k);
         if (issue_pop && !row_copied[k]) begin
           assert (due_count[k] != 2'd2) else $error("row %0d owes more than two copies", k);
         end
