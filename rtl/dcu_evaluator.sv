@@ -352,6 +352,13 @@ module dcu_evaluator #(
       else eval_y <= result;
     end
 
+    // SHOT SPACING CHECK
+    always_ff @(posedge clk) begin
+      if (rst_n && issue_start) begin
+        assert (!shot[2]) else $error("shots started 1 cycle apart");
+      end
+    end
+
     // COPY CHECKS
     always_ff @(posedge clk) begin
       if (rst_n && first[1]) begin
@@ -570,6 +577,14 @@ module dcu_evaluator #(
       end else begin
         eval_x <= saturate(axis_unit[0].long_sum[39:19]);
         eval_y <= saturate(axis_unit[1].long_sum[39:19]);
+      end
+    end
+
+    // SHOT SPACING CHECK
+    // Unit B works in cycles 3, 5 and 7 of a shot, so shots 2 or 4 cycles apart collide.
+    always_ff @(posedge clk) begin
+      if (rst_n && issue_start) begin
+        assert (!shot[3] && !shot[5]) else $error("shots started 2 or 4 cycles apart");
       end
     end
 
