@@ -1,0 +1,1955 @@
+// Self-checking top-level testbench of Coconut-DCU.
+`timescale 1ns / 1ps
+
+module coconut_dcu_tb;
+  import dcu_tb_pkg::*;
+
+  parameter int MULTIPLIERS = 9;
+
+  localparam int CYCLES_PER_SHOT = (MULTIPLIERS == 6) ? 3 : 2;
+  localparam int FULL_RATE = 1000 / CYCLES_PER_SHOT;
+  localparam int QUEUE_DEPTH = 256;
+  localparam int LIST_DEPTH = 4;
+  localparam int MAX_LATENCY = 14;          // queue read to dac_data
+  localparam int PIPELINE_SHOTS = 8;        // shots read from the queue and not yet delivered
+  localparam int RESET_CYCLES = 4;          // minimum reset length, cycles of the reset's own clock
+  localparam int WINDOW_TAIL = 24;
+  localparam int TRANSFER_DONE = 0;
+  localparam int TRANSFER_CUT = 1;
+  localparam int STALL_LIMIT = 3000;
+  localparam real CFG_PERIOD = 20.0;
+  localparam real CFG_PHASE = 8.2842712;    // 20 (sqrt 2 - 1), so the clocks never line up
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b1;
+  logic shot_valid = 1'b0;
+  logic shot_ready;
+  logic shot_marker = 1'b0;
+  logic [79:0] shot_data = '0;
+  logic dac_valid;
+  logic [107:0] dac_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  coconut_dcu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .shot_valid(shot_valid),
+    .shot_ready(shot_ready),
+    .shot_marker(shot_marker),
+    .shot_data(shot_data),
+    .dac_valid(dac_valid),
+    .dac_data(dac_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    bit marker;
+    logic [79:0] data;
+    int gap;
+    bit random_data;
+    bit has_expect;
+    logic [107:0] expect_word;
+  } stimulus_t;
+
+  typedef struct {
+    logic [79:0] data;
+    int set;
+    longint accept_cycle;
+    bit has_expect;
+    logic [107:0] expect_word;
+  } expected_t;
+
+  string test_name = "workload";
+  int seed = 1;
+  real clock_period = 7.30;
+  realtime clk_rise_time = 0;
+  realtime cfg_rise_time = 0;
+  realtime cfg_fall_time = 0;
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  int error_count = 0;
+  bit compute_checks = 1'b0;
+  bit cfg_checks = 1'b0;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  stimulus_t stimulus_queue[$];
+  stimulus_t offer;
+  bit offer_loaded = 1'b0;
+  bit offer_pending = 1'b0;
+  expected_t expected_queue[$];
+
+  int current_set = 0;
+  bit marker_since_shot = 1'b1;             // a list entry waits for its first shot
+  int last_field_set = 0;
+  bit last_field_known = 1'b0;
+  longint previous_x = 0;
+  longint previous_y = 0;
+  longint transfers_total = 0;
+  longint shots_accepted = 0;
+  longint delivered_total = 0;
+  longint delivered_since_reset = 0;
+  longint progress_cycle = 0;
+  longint last_latency = 0;
+  logic [107:0] last_dac_data = '0;
+  longint output_cycle_log[$];
+  longint marker_cycle_log[$];
+  longint transfer_cycle_log[$];
+
+  // MODEL OF THE TABLES AND SETS
+  logic [31:0] shaping_model [256];
+  logic [15:0] settle_model [256];
+  set_words_t coefficient_model [64];
+  bit coefficient_loaded [64];
+  bit settle_value_used [65536];
+
+  // A table write in flight may meet shots, and each of them sees the old or the new word.
+  bit window_active = 1'b0;
+  bit window_settle = 1'b0;
+  int window_index = 0;
+  logic [31:0] window_old = '0;
+  bit window_seen_new = 1'b0;
+
+  // TRAFFIC GENERATOR
+  bit traffic_on = 1'b0;
+  logic [63:0] traffic_sets = 64'h2;
+  int traffic_field_min = 3;
+  int traffic_field_max = 20;
+  int traffic_gap_percent = 0;
+  int traffic_gap_max = 4;
+  int traffic_width_entry = -1;
+  int traffic_field_left = 0;
+  longint generator_x = 0;
+  longint generator_y = 0;
+
+  // REGISTER PORT
+  int request_count = 0;
+  int requests_before = 0;
+  bit compute_reset_in_transfer = 1'b0;
+  bit previous_ack = 1'b0;
+  int compute_reset_cfg_cycles = 0;
+  bit previous_req = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  bit register_activity_on = 1'b0;
+  bit register_activity_done = 1'b1;
+
+  // RANDOM NUMBERS
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    logic [63:0] span;
+    span = 64'(high - low + 1);
+    return low + int'(random64() % span);
+  endfunction
+
+  function automatic bit random_percent(input int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // VERDICT
+  function automatic void report_error(input string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("BENCH FAIL: %s (test %s, cycle %0d, %0t)", message, test_name, cycle, $realtime);
+  endfunction
+
+  task automatic finish_bench();
+    $display("%0d shots checked, %0d register transfers", delivered_total, request_count);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  task automatic run_compute_clock();
+    forever begin
+      #(clock_period / 2.0);
+      clk_rise_time = $realtime;
+      clk = 1'b1;
+      #(clock_period / 2.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_cfg_clock();
+    #(CFG_PHASE);
+    forever begin
+      cfg_rise_time = $realtime;
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_fall_time = $realtime;
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  endtask
+
+  // COMPUTE DOMAIN STATE AT A RESET
+  function automatic void clear_compute_state();
+    expected_queue.delete();
+    current_set = 0;
+    marker_since_shot = 1'b1;
+    last_field_known = 1'b0;
+    previous_x = 0;
+    previous_y = 0;
+    delivered_since_reset = 0;
+    progress_cycle = cycle;
+    compute_reset_in_transfer = 1'b1;
+  endfunction
+
+  always @(negedge rst_n) clear_compute_state();
+
+  // The requester shares the configuration reset.
+  always @(negedge cfg_rst_n) reg_req = 1'b0;
+
+  // EXPECTED RESULT
+  function automatic logic [107:0] predict(input expected_t item, input bit use_old);
+    logic [31:0] width_word;
+    logic [31:0] height_word;
+    logic [15:0] settle_word;
+    int bin;
+    width_word = shaping_model[width_entry(item.data)];
+    height_word = shaping_model[height_entry(item.data)];
+    bin = settle_bin(settle_step(item.data, previous_x, previous_y));
+    settle_word = settle_model[bin];
+    if (use_old && window_active) begin
+      if (window_settle && window_index == bin) settle_word = window_old[15:0];
+      if (!window_settle && window_index == width_entry(item.data)) width_word = window_old;
+      if (!window_settle && window_index == height_entry(item.data)) height_word = window_old;
+    end
+    return shot_result(item.data, coefficient_model[item.set], width_word, height_word, settle_word);
+  endfunction
+
+  function automatic void check_output(input logic [107:0] observed);
+    expected_t item;
+    logic [107:0] predicted;
+    logic [107:0] alternative;
+    if (expected_queue.size() == 0) begin
+      report_error("dac_valid with no shot outstanding");
+      return;
+    end
+    item = expected_queue.pop_front();
+    predicted = predict(item, 1'b0);
+    alternative = window_active ? predict(item, 1'b1) : predicted;
+
+    if (item.has_expect && item.expect_word !== predicted && item.expect_word !== alternative)
+      report_error($sformatf("bench reference and vector file disagree on shot %0d (%s): file %s, bench %s",
+                             delivered_total, describe_shot(item.data),
+                             describe_result(item.expect_word), describe_result(predicted)));
+
+    if (observed === predicted) begin
+      if (alternative !== predicted) window_seen_new = 1'b1;
+    end else if (observed === alternative) begin
+      if (window_seen_new) report_error("a shot saw the old table word after an earlier shot saw the new one");
+    end else begin
+      report_error($sformatf("shot %0d set %0d (%s): dac_data %s, expected %s",
+                             delivered_total, item.set, describe_shot(item.data),
+                             describe_result(observed), describe_result(predicted)));
+    end
+
+    previous_x = main_x(item.data);
+    previous_y = main_y(item.data);
+    last_latency = cycle - 1 - item.accept_cycle;
+    delivered_total++;
+    delivered_since_reset++;
+    output_cycle_log.push_back(cycle);
+    progress_cycle = cycle;
+  endfunction
+
+  // LINK ACCEPTANCE
+  function automatic void accept_offer();
+    expected_t item;
+    offer_pending = 1'b0;
+    transfers_total++;
+    transfer_cycle_log.push_back(cycle);
+    if (offer.marker) begin
+      current_set = int'(offer.data[5:0]);
+      marker_since_shot = 1'b1;
+      marker_cycle_log.push_back(cycle);
+    end else begin
+      item.data = offer.data;
+      item.set = current_set;
+      item.accept_cycle = cycle;
+      item.has_expect = offer.has_expect;
+      item.expect_word = offer.expect_word;
+      if (marker_since_shot) begin
+        last_field_set = current_set;
+        last_field_known = 1'b1;
+      end
+      marker_since_shot = 1'b0;
+      if (!coefficient_loaded[current_set])
+        report_error($sformatf("bench: shot accepted with set %0d that was never written", current_set));
+      expected_queue.push_back(item);
+      shots_accepted++;
+    end
+  endfunction
+
+  // COMPUTE DOMAIN MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    if (compute_checks) begin
+      if (!rst_n) begin
+        if (dac_valid) report_error("dac_valid high during rst_n");
+        if (shot_ready) report_error("shot_ready high during rst_n");
+        if (dac_data !== '0) report_error("dac_data not zero during rst_n");
+        last_dac_data = dac_data;
+      end else if (dac_valid === 1'b1) begin
+        check_output(dac_data);
+        last_dac_data = dac_data;
+      end else begin
+        if (dac_valid !== 1'b0) report_error("dac_valid unknown");
+        if (dac_data !== last_dac_data) report_error("dac_data changed without dac_valid");
+      end
+
+      if (shot_valid && shot_ready === 1'b1) accept_offer();
+
+      if (expected_queue.size() > QUEUE_DEPTH + PIPELINE_SHOTS)
+        report_error($sformatf("%0d shots outstanding, more than the queue and pipeline hold",
+                               expected_queue.size()));
+      if (expected_queue.size() == 0 || !rst_n) begin
+        progress_cycle = cycle;
+      end else if (cycle - progress_cycle > STALL_LIMIT) begin
+        report_error($sformatf("dac_valid stalled for %0d cycles with %0d shots outstanding",
+                               STALL_LIMIT, expected_queue.size()));
+        progress_cycle = cycle;
+      end
+    end
+    if (cycle > cycle_limit) begin
+      report_error("watchdog: the run took too many cycles");
+      finish_bench();
+    end
+    if (error_count > 60) finish_bench();
+  end
+
+  // LINK DRIVER
+  always @(negedge clk) begin
+    if (traffic_on) begin
+      while (stimulus_queue.size() < 8) push_traffic_item();
+    end
+    if (!offer_pending) begin
+      if (!offer_loaded && stimulus_queue.size() > 0) begin
+        offer = stimulus_queue.pop_front();
+        if (offer.random_data) offer.data = random_shot();
+        offer_loaded = 1'b1;
+      end
+      if (offer_loaded) begin
+        if (offer.gap > 0) begin
+          offer.gap--;
+        end else begin
+          offer_loaded = 1'b0;
+          offer_pending = 1'b1;
+        end
+      end
+    end
+    shot_valid = offer_pending;
+    if (offer_pending) begin
+      shot_marker = offer.marker;
+      shot_data = offer.data;
+    end else begin
+      shot_marker = random64() >= 64'h8000_0000_0000_0000;
+      shot_data = {random64(), random64()};
+    end
+  end
+
+  // REGISTERED OUTPUTS
+  always @(shot_ready or dac_valid or dac_data) begin
+    if (compute_checks && rst_n && $realtime != clk_rise_time)
+      report_error("shot_ready or dac_* changed away from a rising edge of clk");
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (cfg_checks && cfg_rst_n && $realtime != cfg_rise_time)
+      report_error("reg_ack or reg_rdata changed away from a rising edge of cfg_clk");
+  end
+
+  // REGISTER PORT MONITOR
+  always @(posedge cfg_clk) begin
+    if (cfg_checks) begin
+      if (!cfg_rst_n) begin
+        if (reg_ack) report_error("reg_ack high during cfg_rst_n");
+      end else begin
+        if (reg_ack && !previous_ack && !previous_req) report_error("reg_ack rose with reg_req low");
+        if (reg_ack && !previous_ack && compute_reset_cfg_cycles > 3) report_error("reg_ack rose during rst_n");
+        if (!reg_ack && previous_ack && previous_req && !compute_reset_in_transfer)
+          report_error("reg_ack fell with reg_req high");
+        if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
+          report_error("reg_rdata changed while reg_ack was high");
+      end
+    end
+    compute_reset_cfg_cycles = rst_n ? 0 : compute_reset_cfg_cycles + 1;
+    previous_ack = reg_ack;
+    previous_req = reg_req;
+    previous_rdata = reg_rdata;
+  end
+
+  // STIMULUS
+  function automatic void push_item(input bit marker, input logic [79:0] data, input int gap);
+    stimulus_t item;
+    item.marker = marker;
+    item.data = data;
+    item.gap = gap;
+    item.random_data = 1'b0;
+    item.has_expect = 1'b0;
+    item.expect_word = '0;
+    stimulus_queue.push_back(item);
+  endfunction
+
+  function automatic void push_marker(input int set, input int gap);
+    logic [79:0] data;
+    data = {random64(), random64()};
+    data[5:0] = 6'(set);
+    push_item(1'b1, data, gap);
+  endfunction
+
+  function automatic void push_shot(input logic [79:0] data, input int gap);
+    push_item(1'b0, data, gap);
+  endfunction
+
+  // The data of a random shot is drawn when the link takes it up.
+  function automatic void push_random_shot(input int gap);
+    push_item(1'b0, '0, gap);
+    stimulus_queue[stimulus_queue.size() - 1].random_data = 1'b1;
+  endfunction
+
+  function automatic logic [79:0] make_shot(input longint x, input longint y, input longint sub_x,
+                                            input longint sub_y, input int width, input int height);
+    return {x[17:0], y[17:0], sub_x[11:0], sub_y[11:0], 10'(width), 10'(height)};
+  endfunction
+
+  function automatic longint clamp_position(input longint value);
+    if (value > 131071) return 131071;
+    if (value < -131072) return -131072;
+    return value;
+  endfunction
+
+  function automatic longint random_position(input longint previous);
+    int choice;
+    longint step;
+    choice = random_range(0, 99);
+    if (choice < 40) return longint'(random_range(-131072, 131071));
+    if (choice < 70) begin
+      step = longint'(random64() & ((64'h1 << random_range(0, 17)) - 1));
+      return clamp_position(random_percent(50) ? previous + step : previous - step);
+    end
+    if (choice < 80) begin
+      case (random_range(0, 3))
+        0: return -131072;
+        1: return -131071;
+        2: return 131070;
+        default: return 131071;
+      endcase
+    end
+    return longint'(random_range(-4096, 4096));
+  endfunction
+
+  function automatic logic [79:0] random_shot();
+    longint sub_x;
+    longint sub_y;
+    int width;
+    int height;
+    generator_x = random_position(generator_x);
+    generator_y = random_position(generator_y);
+    sub_x = longint'(random_range(-2048, 2047));
+    sub_y = longint'(random_range(-2048, 2047));
+    width = random_range(0, 1023);
+    height = random_range(0, 1023);
+    if (traffic_width_entry >= 0 && random_percent(50)) begin
+      if (traffic_width_entry < 128) width = 8 * traffic_width_entry + random_range(0, 7);
+      else height = 8 * (traffic_width_entry - 128) + random_range(0, 7);
+    end
+    return make_shot(generator_x, generator_y, sub_x, sub_y, width, height);
+  endfunction
+
+  function automatic int pick_traffic_set();
+    int set;
+    if (traffic_sets == '0) return 0;
+    do set = random_range(0, 63); while (!traffic_sets[set]);
+    return set;
+  endfunction
+
+  function automatic void push_traffic_item();
+    int gap;
+    if (traffic_field_left <= 0) begin
+      if (random_percent(10)) push_marker(pick_traffic_set(), 0);
+      push_marker(pick_traffic_set(), 0);
+      traffic_field_left = random_range(traffic_field_min, traffic_field_max);
+    end
+    gap = random_percent(traffic_gap_percent) ? random_range(1, traffic_gap_max) : 0;
+    push_random_shot(gap);
+    traffic_field_left--;
+  endfunction
+
+  function automatic bit set_in_use(input int set);
+    if (current_set == set) return 1'b1;
+    if ((offer_pending || offer_loaded) && offer.marker && int'(offer.data[5:0]) == set) return 1'b1;
+    foreach (stimulus_queue[i])
+      if (stimulus_queue[i].marker && int'(stimulus_queue[i].data[5:0]) == set) return 1'b1;
+    foreach (expected_queue[i])
+      if (expected_queue[i].set == set) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit traffic_present();
+    return traffic_on || offer_pending || offer_loaded || stimulus_queue.size() > 0 ||
+           expected_queue.size() > 0;
+  endfunction
+
+  task automatic wait_idle();
+    while (traffic_on || offer_pending || offer_loaded || stimulus_queue.size() > 0 ||
+           expected_queue.size() > 0)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // REGISTER MODEL
+  function automatic logic [31:0] sign_extend(input logic [17:0] word);
+    return {{14{word[17]}}, word};
+  endfunction
+
+  function automatic logic [31:0] model_read(input logic [11:0] address);
+    int set;
+    case (register_kind(address))
+      REGISTER_ID: return IDENTIFICATION;
+      REGISTER_SHAPING: return shaping_model[address[7:0]];
+      REGISTER_SETTLE: return {16'h0, settle_model[address[7:0]]};
+      REGISTER_COEFFICIENT: begin
+        set = int'(address[10:5]);
+        return sign_extend(coefficient_model[set][address[4:3]][address[2:0]]);
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void model_store(input logic [11:0] address, input logic [31:0] data);
+    case (register_kind(address))
+      REGISTER_SHAPING: shaping_model[address[7:0]] = data;
+      REGISTER_SETTLE: settle_model[address[7:0]] = data[15:0];
+      REGISTER_COEFFICIENT: coefficient_model[address[10:5]][address[4:3]][address[2:0]] = data[17:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit model_known(input logic [11:0] address);
+    if (register_kind(address) == REGISTER_COEFFICIENT) return coefficient_loaded[address[10:5]];
+    return 1'b1;
+  endfunction
+
+  // REGISTER REQUESTER
+  // One process owns the port and the register model. Callers hand it an operation and wait,
+  // so that the handshake and the checks are built once.
+  localparam int OPERATION_FULL = 0;
+  localparam int OPERATION_REQUEST = 1;
+  localparam int OPERATION_RELEASE = 2;
+  localparam int OPERATION_WRITE = 3;
+  localparam int OPERATION_CHECK = 4;
+  localparam int OPERATION_IDLE_STATUS = 5;
+  localparam int OPERATION_LOAD_SET = 6;
+
+  bit operation_pending = 1'b0;
+  int operation_kind = 0;
+  bit operation_write = 1'b0;
+  logic [11:0] operation_address = '0;
+  logic [31:0] operation_data = '0;
+  logic [31:0] operation_read_data = '0;
+  int operation_outcome = 0;
+  set_words_t operation_words = '0;
+  int operation_style = 0;
+  int operation_distinct_first = -1;
+
+  task automatic port_transfer(input int kind, input bit write, input logic [11:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data,
+                               output int outcome);
+    int waited;
+    bit cut;
+    cut = 1'b0;
+    read_data = '0;
+
+    // request
+    if (kind != OPERATION_RELEASE) begin
+      if (!cfg_rst_n) wait (cfg_rst_n === 1'b1);
+      else if ($realtime != cfg_fall_time) @(negedge cfg_clk);
+      if (!cfg_rst_n) wait (cfg_rst_n === 1'b1);
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      compute_reset_in_transfer = !rst_n;
+      request_count++;
+      waited = 0;
+      forever begin
+        @(posedge cfg_clk);
+        if (!cfg_rst_n) begin
+          cut = 1'b1;
+          break;
+        end
+        if (reg_ack) begin
+          read_data = reg_rdata;
+          break;
+        end
+        if (rst_n) waited++;
+        if (waited > 1000) begin
+          report_error($sformatf("no reg_ack for the %s of 0x%03x", write ? "write" : "read", address));
+          finish_bench();
+        end
+      end
+    end
+
+    // release
+    if (!cut && kind != OPERATION_REQUEST) begin
+      @(negedge cfg_clk);
+      if (cfg_rst_n) begin
+        reg_req = 1'b0;
+        waited = 0;
+        forever begin
+          @(posedge cfg_clk);
+          if (!cfg_rst_n || !reg_ack) break;
+          if (rst_n) waited++;
+          if (waited > 1000) begin
+            report_error($sformatf("reg_ack stayed high after reg_req fell (0x%03x)", reg_addr));
+            finish_bench();
+          end
+        end
+      end
+    end
+
+    // A transfer cut before reg_ack leaves its outcome open. One cut after reg_ack is complete.
+    outcome = cut ? TRANSFER_CUT : TRANSFER_DONE;
+  endtask
+
+  task automatic port_read_complete(input logic [11:0] address, output logic [31:0] data);
+    int outcome;
+    do port_transfer(OPERATION_FULL, 1'b0, address, '0, data, outcome); while (outcome != TRANSFER_DONE);
+  endtask
+
+  task automatic port_write(input logic [11:0] address, input logic [31:0] data);
+    register_kind_t kind;
+    logic [31:0] old_image;
+    logic [31:0] new_image;
+    logic [31:0] first;
+    logic [31:0] second;
+    int outcome;
+    bit windowed;
+    kind = register_kind(address);
+    old_image = model_read(address);
+    windowed = 1'b0;
+    if (kind == REGISTER_SHAPING || kind == REGISTER_SETTLE) begin
+      windowed = traffic_present();
+      if (windowed) begin
+        window_active = 1'b1;
+        window_settle = (kind == REGISTER_SETTLE);
+        window_index = int'(address[7:0]);
+        window_old = old_image;
+        window_seen_new = 1'b0;
+      end
+    end
+    if (kind == REGISTER_COEFFICIENT && traffic_present() && set_in_use(int'(address[10:5])))
+      report_error($sformatf("bench: write to set %0d while shots use it", address[10:5]));
+    model_store(address, data);
+    new_image = model_read(address);
+
+    port_transfer(OPERATION_FULL, 1'b1, address, data, first, outcome);
+
+    // a write cut by cfg_rst_n leaves the old or the new word
+    if (outcome == TRANSFER_CUT) begin
+      port_read_complete(address, first);
+      repeat (40) @(posedge clk);
+      port_read_complete(address, second);
+      if (first !== old_image && first !== new_image)
+        report_error($sformatf("0x%03x reads 0x%08x after a cut write, neither old 0x%08x nor new 0x%08x",
+                               address, first, old_image, new_image));
+      if (first === new_image && second !== new_image)
+        report_error($sformatf("0x%03x went back from the new word to 0x%08x", address, second));
+      if (second === old_image) model_store(address, old_image);
+      else model_store(address, new_image);
+    end
+
+    if (windowed) begin
+      repeat (WINDOW_TAIL) @(posedge clk);
+      window_active = 1'b0;
+    end
+  endtask
+
+  task automatic port_check(input logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int outcome;
+    longint count_before;
+    count_before = delivered_since_reset;
+    port_transfer(OPERATION_FULL, 1'b0, address, '0, data, outcome);
+    if (outcome != TRANSFER_DONE) return;
+    case (register_kind(address))
+      REGISTER_STATUS: begin
+        if (data[8:0] > QUEUE_DEPTH) report_error($sformatf("status queue occupancy %0d", data[8:0]));
+        if (data[11:9] > LIST_DEPTH) report_error($sformatf("status list occupancy %0d", data[11:9]));
+        if (data[15:12] !== '0 || data[31:22] !== '0)
+          report_error($sformatf("status 0x%08x has reserved bits set", data));
+      end
+      REGISTER_COUNT: begin
+        if (!compute_reset_in_transfer &&
+            (longint'(data) < count_before || longint'(data) > delivered_since_reset + 1))
+          report_error($sformatf("delivered count reads %0d, between %0d and %0d expected",
+                                 data, count_before, delivered_since_reset + 1));
+      end
+      default: begin
+        if (model_known(address)) begin
+          expected = model_read(address);
+          if (data !== expected)
+            report_error($sformatf("0x%03x reads 0x%08x, expected 0x%08x", address, data, expected));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic port_load_set(input int set);
+    set_words_t words;
+    bit clash;
+    words = (operation_style >= 0) ? random_set(operation_style) : operation_words;
+    if (operation_distinct_first >= 0) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int slot = 0; slot < 7; slot++) begin
+          if (reserved_slot(row, slot)) continue;
+          do begin
+            clash = 1'b0;
+            for (int other = operation_distinct_first; other < set; other++)
+              if (coefficient_model[other][row][slot] == words[row][slot]) clash = 1'b1;
+            if (clash) words[row][slot] = 18'(random64());
+          end while (clash);
+        end
+      end
+    end
+    for (int slot = 0; slot < 32; slot++) begin
+      if (reserved_slot(slot / 8, slot % 8)) continue;
+      port_write(coefficient_address(set, slot / 8, slot % 8), {14'(random64()), words[slot / 8][slot % 8]});
+    end
+    coefficient_loaded[set] = 1'b1;
+  endtask
+
+  task automatic port_idle_status();
+    logic [31:0] data;
+    port_read_complete(12'h001, data);
+    if (data[8:0] != 0) report_error($sformatf("idle status queue occupancy %0d", data[8:0]));
+    if (data[11:9] != (marker_since_shot ? 3'd1 : 3'd0))
+      report_error($sformatf("idle status list occupancy %0d, expected %0d", data[11:9], marker_since_shot));
+    if (last_field_known && data[21:16] != 6'(last_field_set))
+      report_error($sformatf("status field set %0d, expected %0d", data[21:16], last_field_set));
+    if (data[15:12] !== '0 || data[31:22] !== '0)
+      report_error($sformatf("status 0x%08x has reserved bits set", data));
+    port_read_complete(12'h002, data);
+    if (data !== delivered_since_reset[31:0])
+      report_error($sformatf("delivered count %0d, expected %0d", data, delivered_since_reset));
+  endtask
+
+  initial begin : requester
+    forever begin
+      wait (operation_pending);
+      case (operation_kind)
+        OPERATION_WRITE: port_write(operation_address, operation_data);
+        OPERATION_CHECK: port_check(operation_address);
+        OPERATION_IDLE_STATUS: port_idle_status();
+        OPERATION_LOAD_SET: port_load_set(int'(operation_address));
+        default: port_transfer(operation_kind, operation_write, operation_address, operation_data,
+                               operation_read_data, operation_outcome);
+      endcase
+      operation_pending = 1'b0;
+    end
+  end
+
+  // REGISTER ACCESS
+  task automatic register_operation(input int kind, input bit write, input logic [11:0] address,
+                                    input logic [31:0] data, output logic [31:0] read_data,
+                                    output int outcome);
+    wait (!operation_pending);
+    operation_kind = kind;
+    operation_write = write;
+    operation_address = address;
+    operation_data = data;
+    operation_pending = 1'b1;
+    wait (!operation_pending);
+    read_data = operation_read_data;
+    outcome = operation_outcome;
+  endtask
+
+  task automatic register_request(input bit write, input logic [11:0] address,
+                                  input logic [31:0] data, output logic [31:0] read_data,
+                                  output bit cut);
+    int outcome;
+    register_operation(OPERATION_REQUEST, write, address, data, read_data, outcome);
+    cut = (outcome == TRANSFER_CUT);
+  endtask
+
+  task automatic register_release();
+    logic [31:0] read_data;
+    int outcome;
+    register_operation(OPERATION_RELEASE, 1'b0, '0, '0, read_data, outcome);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    int outcome;
+    register_operation(OPERATION_FULL, 1'b0, address, '0, data, outcome);
+    done = (outcome == TRANSFER_DONE);
+  endtask
+
+  task automatic register_read_complete(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    do register_read(address, data, done); while (!done);
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    int outcome;
+    register_operation(OPERATION_WRITE, 1'b1, address, data, read_data, outcome);
+  endtask
+
+  task automatic register_check(input logic [11:0] address);
+    logic [31:0] read_data;
+    int outcome;
+    register_operation(OPERATION_CHECK, 1'b0, address, '0, read_data, outcome);
+  endtask
+
+  task automatic check_status_idle();
+    logic [31:0] read_data;
+    int outcome;
+    register_operation(OPERATION_IDLE_STATUS, 1'b0, '0, '0, read_data, outcome);
+  endtask
+
+  // TABLES AND SETS
+  function automatic logic [31:0] random_shaping_word(input int segment);
+    int base;
+    int slope;
+    if (random_percent(20)) return 32'(random64());
+    base = 512 * segment + random_range(-300, 300);
+    if (base < 0) base = 0;
+    if (base > 65535) base = 65535;
+    slope = 512 + random_range(-100, 100);
+    return {16'(slope), 16'(base)};
+  endfunction
+
+  task automatic initialize_tables();
+    for (int index = 0; index < 256; index++)
+      register_write(12'h100 + 12'(index), random_shaping_word(index % 128));
+    initialize_settle_unique();
+  endtask
+
+  function automatic logic [17:0] random_signed(input int magnitude);
+    return 18'(random_range(-magnitude, magnitude));
+  endfunction
+
+  // Style 0 is a realistic correction, 1 the full range, 2 a mix of the extremes.
+  function automatic set_words_t random_set(input int style);
+    set_words_t words;
+    logic [17:0] extremes [6];
+    extremes = '{18'h20000, 18'h20001, 18'h1FFFF, 18'h00000, 18'h00001, 18'h3FFFF};
+    words = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        if (reserved_slot(row, slot)) continue;
+        case (style)
+          1: words[row][slot] = 18'(random64());
+          2: words[row][slot] = extremes[random_range(0, 5)];
+          default: words[row][slot] = random_signed(1 << random_range(3, 12));
+        endcase
+      end
+    end
+    if (style == 0) begin
+      words[2][0] = 18'(65536 + random_range(-1500, 1500));
+      words[2][1] = random_signed(1500);
+      words[2][2] = random_signed(1500);
+      words[2][3] = 18'(65536 + random_range(-1500, 1500));
+      words[2][4] = random_signed(300);
+      words[2][5] = random_signed(300);
+    end
+    return words;
+  endfunction
+
+  task automatic load_set(input int set, input set_words_t words);
+    logic [31:0] read_data;
+    int outcome;
+    operation_words = words;
+    operation_style = -1;
+    operation_distinct_first = -1;
+    register_operation(OPERATION_LOAD_SET, 1'b1, 12'(set), '0, read_data, outcome);
+  endtask
+
+  task automatic load_random_set(input int set, input int style, input int distinct_first);
+    logic [31:0] read_data;
+    int outcome;
+    operation_style = style;
+    operation_distinct_first = distinct_first;
+    register_operation(OPERATION_LOAD_SET, 1'b1, 12'(set), '0, read_data, outcome);
+  endtask
+
+  // Every coefficient of a set differs from the same coefficient of every other set.
+  task automatic load_distinct_sets(input int first, input int count);
+    for (int set = first; set < first + count; set++) load_random_set(set, set % 3 == 1 ? 1 : 0, first);
+  endtask
+
+  task automatic load_random_sets(input int first, input int count);
+    for (int set = first; set < first + count; set++) load_random_set(set, random_range(0, 3) == 0 ? 1 : 0, -1);
+  endtask
+
+  // RESETS
+  task automatic pulse_compute_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(input int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Both asserted at one falling edge of clk, each released on its own clock after its length.
+  task automatic pulse_both_resets(input int compute_cycles, input int cfg_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (compute_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        #(cfg_cycles * CFG_PERIOD);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic bring_up();
+    clear_compute_state();
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    compute_checks = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    cfg_checks = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // FIGURES
+  function automatic int rate_over(input int first, input int last);
+    longint cycles;
+    if (last <= first || last >= output_cycle_log.size()) return 0;
+    cycles = output_cycle_log[last] - output_cycle_log[first];
+    return int'((longint'(last - first) * 1000) / cycles);
+  endfunction
+
+  function automatic void check_spacing(input int first, input int last, input string what);
+    int bad;
+    bad = 0;
+    for (int index = first + 1; index <= last; index++) begin
+      if (output_cycle_log[index] - output_cycle_log[index - 1] != CYCLES_PER_SHOT) begin
+        if (bad < 3)
+          report_error($sformatf("%s: shots %0d and %0d delivered %0d cycles apart, expected %0d",
+                                 what, index - 1, index,
+                                 output_cycle_log[index] - output_cycle_log[index - 1], CYCLES_PER_SHOT));
+        bad++;
+      end
+    end
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int first;
+    int last;
+    int rate;
+    int length;
+    int set;
+    int shots;
+    longint latency;
+    cycle_limit = 120000;
+    initialize_tables();
+    load_random_sets(0, 8);
+
+    // latency with the queue empty
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      push_random_shot(0);
+      wait_idle();
+      if (repeat_index == 0) latency = last_latency;
+      else if (last_latency != latency)
+        report_error($sformatf("latency %0d, earlier %0d: the pipeline latency is not fixed",
+                               last_latency, latency));
+      repeat (20) @(posedge clk);
+    end
+    $display("FIGURE input_to_output_cycles %0d", latency);
+
+    // sustained shots in long fields
+    first = int'(delivered_total);
+    shots = 0;
+    set = 0;
+    while (shots < 4000) begin
+      set = (set + random_range(1, 7)) % 8;
+      push_marker(set, 0);
+      length = random_range(100, 400);
+      for (int index = 0; index < length; index++) push_random_shot(0);
+      shots += length;
+    end
+    wait_idle();
+    last = int'(delivered_total) - 100;
+    first = first + 200;
+    rate = rate_over(first, last);
+    $display("FIGURE shots_per_kcycle %0d", rate);
+    $display("FIGURE workload_start_ns %0d", longint'((real'(output_cycle_log[first]) - 0.5) * clock_period));
+    $display("FIGURE workload_end_ns %0d", longint'((real'(output_cycle_log[last]) - 0.5) * clock_period));
+    if (rate < FULL_RATE)
+      report_error($sformatf("sustained rate %0d shots per kcycle, %0d expected", rate, FULL_RATE));
+    check_spacing(first, last, "workload");
+    check_status_idle();
+  endtask
+
+  // FIELDS
+  task automatic marker_group(input int count, input int a, input int b, input int c,
+                              input int gap_between, input int shots, input int gap);
+    push_marker(a, gap);
+    if (count > 1) push_marker(b, gap_between);
+    if (count > 2) push_marker(c, gap_between);
+    for (int index = 0; index < shots; index++) push_random_shot(0);
+  endtask
+
+  task automatic field_cases(input int gap);
+    int a;
+    int b;
+    int c;
+    for (int spacing = 0; spacing < 6; spacing++) begin
+      a = random_range(0, 11);
+      b = (a + random_range(1, 11)) % 12;
+      c = (b + random_range(1, 10)) % 12;
+      if (c == a) c = (c + 1) % 12;
+      marker_group(1, a, 0, 0, 0, 3, gap);
+      marker_group(2, a, b, 0, spacing, 3, gap);
+      marker_group(2, b, b, 0, spacing, 2, gap);
+      marker_group(3, a, b, c, spacing, 2, gap);
+      marker_group(3, c, c, c, spacing, 1, gap);
+      marker_group(3, a, b, a, spacing, 2, gap);
+    end
+  endtask
+
+  task automatic trailing_cases(input int idle);
+    int a;
+    int b;
+    a = random_range(0, 11);
+    b = (a + random_range(1, 11)) % 12;
+
+    // trailing marker, idle, shots
+    push_random_shot(0);
+    push_marker(a, 0);
+    push_random_shot(idle);
+    push_random_shot(0);
+
+    // trailing marker, idle, new marker
+    push_marker(b, 0);
+    push_marker(a, idle);
+    push_random_shot(0);
+    push_random_shot(0);
+    push_marker(a, 0);
+    push_marker(a, idle);
+    push_random_shot(0);
+
+    // three markers with idle gaps
+    push_marker(b, 0);
+    push_marker(a, idle);
+    push_marker(b, idle);
+    push_random_shot(0);
+    push_random_shot(0);
+  endtask
+
+  task automatic test_fields();
+    int first;
+    int set;
+    int idle;
+    cycle_limit = 150000;
+    initialize_tables();
+    load_distinct_sets(0, 12);
+    idle = (QUEUE_DEPTH + 20) * CYCLES_PER_SHOT + 40;
+
+    // fields of 1 to 5 shots, queue non-empty
+    set = 0;
+    for (int field = 0; field < 120; field++) begin
+      set = (set + random_range(1, 11)) % 12;
+      push_marker(set, 0);
+      repeat (random_range(1, 5)) push_random_shot(0);
+    end
+    wait_idle();
+
+    // one-shot fields at the full input rate
+    first = int'(delivered_total);
+    for (int field = 0; field < 80; field++) begin
+      set = (set + random_range(1, 11)) % 12;
+      push_marker(set, 0);
+      push_random_shot(0);
+    end
+    wait_idle();
+    $display("FIGURE field1_shots_per_kcycle %0d", rate_over(first + 10, int'(delivered_total) - 10));
+
+    // consecutive and trailing markers with the queue empty
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      field_cases(MAX_LATENCY + 30);
+      wait_idle();
+      trailing_cases(80);
+      wait_idle();
+    end
+
+    // the same with the queue full
+    push_marker(1, 0);
+    repeat (300) push_random_shot(0);
+    field_cases(0);
+    repeat (300) push_random_shot(0);
+    trailing_cases(idle);
+    wait_idle();
+    push_marker(2, 0);
+    repeat (300) push_random_shot(0);
+    push_marker(3, 0);
+    push_marker(4, 0);
+    push_random_shot(idle);
+    push_random_shot(0);
+    wait_idle();
+    check_status_idle();
+
+    // trailing marker left pending at the end
+    push_random_shot(0);
+    push_marker(5, 0);
+    wait_idle();
+    repeat (100) @(posedge clk);
+    check_status_idle();
+  endtask
+
+  // FIELD RATE
+  task automatic test_fieldrate();
+    int first [3];
+    int last [3];
+    int set;
+    int rate;
+    cycle_limit = 80000;
+    initialize_tables();
+    load_random_sets(0, 8);
+    set = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      first[phase] = int'(shots_accepted) + stimulus_shots();
+      for (int field = 0; field < 360 / (phase + 2); field++) begin
+        set = (set + random_range(1, 7)) % 8;
+        push_marker(set, 0);
+        repeat (phase + 2) push_random_shot(0);
+      end
+      last[phase] = int'(shots_accepted) + stimulus_shots() - 1;
+    end
+    wait_idle();
+    for (int phase = 0; phase < 3; phase++) begin
+      rate = rate_over(first[phase] + 30, last[phase] - 30);
+      $display("FIGURE field%0d_shots_per_kcycle %0d", phase + 2, rate);
+      if (rate < FULL_RATE)
+        report_error($sformatf("fields of %0d shots run at %0d shots per kcycle, %0d expected",
+                               phase + 2, rate, FULL_RATE));
+      check_spacing(first[phase] + 30, last[phase] - 30, $sformatf("fields of %0d", phase + 2));
+    end
+    check_status_idle();
+  endtask
+
+  function automatic int stimulus_shots();
+    int count;
+    count = 0;
+    foreach (stimulus_queue[i]) if (!stimulus_queue[i].marker) count++;
+    if ((offer_pending || offer_loaded) && !offer.marker) count++;
+    return count;
+  endfunction
+
+  // REGISTERS
+  task automatic random_table_write();
+    logic [11:0] address;
+    case (random_range(0, 2))
+      0: address = 12'h100 + 12'(random_range(0, 127));
+      1: address = 12'h180 + 12'(random_range(0, 127));
+      default: address = 12'h200 + 12'(random_range(0, 255));
+    endcase
+    traffic_width_entry = (address < 12'h200) ? int'(address[7:0]) : -1;
+    register_write(address, 32'(random64()));
+    register_check(address);
+    traffic_width_entry = -1;
+  endtask
+
+  task automatic random_table_read();
+    register_check(12'h100 + 12'(random_range(0, 511)));
+  endtask
+
+  task automatic rewrite_set(input int set);
+    set_words_t words;
+    traffic_sets[set] = 1'b0;
+    while (set_in_use(set)) @(posedge clk);
+    load_random_set(set, random_range(0, 1), -1);
+    for (int row = 0; row < 4; row++) begin
+      register_write(coefficient_address(set, row, 7), 32'(random64()));
+      if (row >= 2) register_write(coefficient_address(set, row, 6), 32'(random64()));
+    end
+    for (int slot = 0; slot < 32; slot++) register_check(coefficient_address(set, slot / 8, slot % 8));
+  endtask
+
+  task automatic test_regs();
+    logic [11:0] unmapped [$];
+    logic [11:0] address;
+    logic [31:0] data;
+    cycle_limit = 200000;
+    unmapped = '{12'h003, 12'h004, 12'h07F, 12'h0A5, 12'h0C9, 12'h0FF, 12'h300, 12'h301, 12'h3FF,
+                 12'h400, 12'h5A5, 12'h600, 12'h7FF};
+
+    // identification and idle state after reset
+    register_check(12'h000);
+    register_write(12'h000, 32'hFFFF_FFFF);
+    register_write(12'h001, 32'hFFFF_FFFF);
+    register_write(12'h002, 32'h1234_5678);
+    register_check(12'h000);
+    check_status_idle();
+    initialize_tables();
+    load_random_sets(0, 8);
+
+    // accesses while shots flow
+    traffic_sets = 64'h0F;
+    traffic_field_min = 3;
+    traffic_field_max = 20;
+    traffic_gap_percent = 30;
+    traffic_gap_max = 6;
+    traffic_on = 1'b1;
+    for (int operation = 0; operation < 120; operation++) begin
+      case (random_range(0, 9))
+        0, 1, 2: random_table_write();
+        3, 4: random_table_read();
+        5: register_check(coefficient_address(random_range(0, 7), random_range(0, 3), random_range(0, 7)));
+        6: register_check(12'h001);
+        7: register_check(12'h002);
+        8: begin
+          address = unmapped[random_range(0, unmapped.size() - 1)];
+          register_write(address, 32'(random64()));
+          register_check(address);
+        end
+        default: begin
+          register_write(12'h000, 32'(random64()));
+          register_check(12'h000);
+        end
+      endcase
+    end
+
+    // sets rewritten out of use, then used
+    for (int set = 8; set < 12; set++) rewrite_set(set);
+    traffic_sets = 64'hF00;
+    for (int set = 1; set < 4; set++) rewrite_set(set);
+    traffic_sets = 64'hF0E;
+    repeat (2000) @(posedge clk);
+
+    // unmapped and reserved writes leave everything else alone
+    foreach (unmapped[i]) register_write(unmapped[i], 32'(random64()));
+    for (int set = 8; set < 12; set++) begin
+      traffic_sets[set] = 1'b0;
+      while (set_in_use(set)) @(posedge clk);
+      for (int row = 0; row < 4; row++) register_write(coefficient_address(set, row, 7), 32'hFFFF_FFFF);
+      register_write(coefficient_address(set, 2, 6), 32'hFFFF_FFFF);
+      register_write(coefficient_address(set, 3, 6), 32'hFFFF_FFFF);
+      traffic_sets[set] = 1'b1;
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    check_status_idle();
+    foreach (unmapped[i]) register_check(unmapped[i]);
+    for (int index = 0; index < 512; index++) register_check(12'h100 + 12'(index));
+    for (int set = 0; set < 12; set++)
+      for (int slot = 0; slot < 32; slot++) register_check(coefficient_address(set, slot / 8, slot % 8));
+    register_read_complete(12'h002, data);
+    if (data !== delivered_since_reset[31:0])
+      report_error($sformatf("delivered count %0d after ignored writes, expected %0d", data, delivered_since_reset));
+  endtask
+
+  // QUEUE
+  task automatic test_queue();
+    logic [31:0] status;
+    int highest;
+    int first_shot;
+    int marker_base;
+    longint stall_start;
+    longint released_cycle;
+    int transfer_index;
+    cycle_limit = 80000;
+    released_cycle = 0;
+    initialize_tables();
+    load_random_sets(0, 6);
+
+    // fill to full
+    push_marker(1, 0);
+    repeat (900) push_random_shot(0);
+    repeat (700) @(posedge clk);
+    highest = 0;
+    for (int read_index = 0; read_index < 16; read_index++) begin
+      register_read_complete(12'h001, status);
+      if (status[8:0] > QUEUE_DEPTH) report_error($sformatf("queue occupancy %0d", status[8:0]));
+      if (int'(status[8:0]) > highest) highest = int'(status[8:0]);
+    end
+    // The status counts written entries, and the last accepted shot may still be in the input register.
+    if (highest < QUEUE_DEPTH - 1)
+      report_error($sformatf("the queue filled to %0d shots under a full input rate, %0d expected",
+                             highest, QUEUE_DEPTH));
+    wait_idle();
+    check_status_idle();
+
+    // single shots into the empty queue
+    for (int index = 0; index < 12; index++) push_random_shot(MAX_LATENCY + 10 + index);
+    push_random_shot(40);
+    push_random_shot(0);
+    wait_idle();
+    check_status_idle();
+
+    // marker list full while the queue has room
+    push_marker(2, 0);
+    repeat (300) push_random_shot(0);
+    marker_base = marker_cycle_log.size();
+    first_shot = int'(shots_accepted) + stimulus_shots();
+    for (int field = 0; field < 6; field++) begin
+      push_marker(3 + field % 3, 0);
+      push_random_shot(0);
+    end
+    repeat (40) push_random_shot(0);
+    while (marker_cycle_log.size() < marker_base + 5) @(posedge clk);
+    stall_start = marker_cycle_log[marker_base + 4];
+    register_read_complete(12'h001, status);
+    if (status[11:9] != LIST_DEPTH)
+      report_error($sformatf("marker list occupancy %0d with %0d markers pending", status[11:9], LIST_DEPTH));
+    repeat (200) @(posedge clk);
+    register_read_complete(12'h001, status);
+    if (status[11:9] != LIST_DEPTH || status[8:0] >= QUEUE_DEPTH)
+      report_error($sformatf("status 0x%08x while the marker list holds shot_ready low", status));
+    while (delivered_total <= first_shot) @(posedge clk);
+    transfer_index = 0;
+    while (transfer_cycle_log[transfer_index] <= stall_start) transfer_index++;
+    released_cycle = transfer_cycle_log[transfer_index];
+    if (released_cycle < output_cycle_log[first_shot] - MAX_LATENCY - 2)
+      report_error($sformatf("a transfer at cycle %0d with %0d markers pending since cycle %0d",
+                             released_cycle, LIST_DEPTH, stall_start));
+    if (output_cycle_log[first_shot] - stall_start < 200)
+      report_error("the marker list never filled behind a deep queue");
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // RESET OF CLK
+  task automatic cut_write_by_compute_reset(input logic [11:0] address, input int offset);
+    logic [11:0] neighbours [$];
+    logic [11:0] base;
+    requests_before = request_count;
+    fork
+      register_write(address, 32'(random64()));
+      begin
+        wait (request_count > requests_before);
+        repeat (offset) @(negedge clk);
+        pulse_compute_reset(RESET_CYCLES);
+      end
+    join
+    if (register_kind(address) == REGISTER_COEFFICIENT) base = {address[11:5], 5'h0};
+    else base = (address < 12'h200) ? 12'h100 : 12'h200;
+    neighbours = '{address, address - 12'd1, address + 12'd1, base, base + 12'h0FF};
+    if (register_kind(address) == REGISTER_COEFFICIENT) neighbours = '{address, address - 12'd1, address + 12'd1, base};
+    foreach (neighbours[i]) register_check(neighbours[i]);
+  endtask
+
+  task automatic test_reset_clk();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic [11:0] address_a;
+    logic [11:0] address_b;
+    bit cut;
+    cycle_limit = 250000;
+    initialize_tables();
+    load_random_sets(0, 10);
+    traffic_sets = 64'h3E;
+    traffic_field_min = 2;
+    traffic_field_max = 12;
+    traffic_gap_percent = 0;
+    traffic_on = 1'b1;
+
+    // long reset in mid-traffic, with a register read waiting on it
+    repeat (700) @(posedge clk);
+    fork
+      pulse_compute_reset(40);
+      begin
+        repeat (6) @(negedge clk);
+        register_check(12'h100 + 12'(random_range(0, 511)));
+      end
+    join
+    repeat (400) @(posedge clk);
+
+    // minimum reset, shots offered and a register read in the first cycle after it
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      pulse_compute_reset(RESET_CYCLES);
+      register_check(12'h000);
+      register_check(12'h200 + 12'(random_range(0, 255)));
+      repeat (random_range(50, 300)) @(posedge clk);
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    check_status_idle();
+
+    // one shot waiting through the reset
+    fork
+      pulse_compute_reset(12);
+      begin
+        repeat (4) @(negedge clk);
+        push_random_shot(0);
+      end
+    join
+    wait_idle();
+    check_status_idle();
+
+    // reset swept across table and coefficient writes
+    traffic_sets = 64'h3E;
+    traffic_gap_percent = 40;
+    traffic_on = 1'b1;
+    for (int offset = 0; offset < 26; offset++) begin
+      case (offset % 4)
+        0: address = 12'h100 + 12'(random_range(1, 126));
+        1: address = 12'h180 + 12'(random_range(1, 126));
+        2: address = 12'h200 + 12'(random_range(1, 254));
+        default: address = coefficient_address(6 + offset % 3, random_range(0, 1), random_range(1, 5));
+      endcase
+      cut_write_by_compute_reset(address, offset);
+    end
+
+    // reset swept across reads
+    for (int offset = 0; offset < 26; offset++) begin
+      address = (offset % 3 == 2) ? coefficient_address(random_range(0, 9), random_range(0, 3), random_range(0, 6))
+                                  : 12'h100 + 12'(random_range(0, 511));
+      requests_before = request_count;
+      fork
+        register_check(address);
+        begin
+          wait (request_count > requests_before);
+          repeat (offset) @(negedge clk);
+          pulse_compute_reset(RESET_CYCLES);
+        end
+      join
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // write A acknowledged, rst_n with reg_req still high, then write B
+    for (int offset = 0; offset < 12; offset++) begin
+      address_a = 12'h100 + 12'(random_range(0, 255));
+      address_b = (offset % 2 == 0) ? address_a : 12'h200 + 12'(random_range(0, 255));
+      value_a = 32'(random64());
+      value_b = 32'(random64());
+      model_store(address_a, value_a);
+      register_request(1'b1, address_a, value_a, data, cut);
+      repeat (offset / 2) @(negedge cfg_clk);
+      pulse_compute_reset(RESET_CYCLES);
+      repeat (random_range(0, 12)) @(negedge clk);
+      register_release();
+      register_write(address_b, value_b);
+      register_check(address_a);
+      register_check(address_b);
+    end
+
+    // read A acknowledged, rst_n with reg_req still high, then read B
+    for (int offset = 0; offset < 6; offset++) begin
+      address_a = 12'h100 + 12'(random_range(0, 255));
+      address_b = 12'h200 + 12'(random_range(0, 255));
+      register_request(1'b0, address_a, '0, data, cut);
+      if (data !== model_read(address_a)) report_error($sformatf("0x%03x reads 0x%08x", address_a, data));
+      repeat (offset) @(negedge cfg_clk);
+      pulse_compute_reset(RESET_CYCLES);
+      register_release();
+      register_check(address_b);
+    end
+    check_status_idle();
+  endtask
+
+  // RESET OF CFG_CLK
+  task automatic cut_write_by_cfg_reset(input logic [11:0] address, input int offset);
+    requests_before = request_count;
+    fork
+      register_write(address, 32'(random64()));
+      begin
+        wait (request_count > requests_before);
+        repeat (offset) @(negedge cfg_clk);
+        pulse_cfg_reset(RESET_CYCLES);
+      end
+    join
+    register_check(address - 12'd1);
+    register_check(address + 12'd1);
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [11:0] address;
+    logic [31:0] data;
+    int first;
+    int last;
+    longint reset_start;
+    longint reset_end;
+    bit done;
+    cycle_limit = 200000;
+    initialize_tables();
+    load_random_sets(0, 6);
+    traffic_sets = 64'h3E;
+    traffic_field_min = 2;
+    traffic_field_max = 10;
+    traffic_gap_percent = 0;
+    traffic_on = 1'b1;
+
+    // long reset in mid-traffic, cutting a read, shots flowing at full rate
+    repeat (800) @(posedge clk);
+    reset_start = cycle;
+    fork
+      register_read(12'h000, data, done);
+      begin
+        repeat (2) @(negedge cfg_clk);
+        pulse_cfg_reset(40);
+      end
+    join
+    register_check(12'h000);
+    reset_end = cycle;
+    repeat (60) @(posedge clk);
+    first = 0;
+    while (first + 1 < output_cycle_log.size() && output_cycle_log[first] < reset_start) first++;
+    last = first;
+    while (last + 1 < output_cycle_log.size() && output_cycle_log[last + 1] < reset_end) last++;
+    check_spacing(first, last, "shots across cfg_rst_n");
+
+    // minimum reset, and an access in the first cycle after it
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      pulse_cfg_reset(RESET_CYCLES);
+      register_check(12'h100 + 12'(random_range(0, 511)));
+      register_check(12'h000);
+      repeat (random_range(30, 200)) @(posedge clk);
+    end
+
+    // reset swept across writes, shots using the entry under write
+    for (int offset = 0; offset < 12; offset++) begin
+      case (offset % 3)
+        0: address = 12'h100 + 12'(random_range(1, 126));
+        1: address = 12'h180 + 12'(random_range(1, 126));
+        default: address = 12'h200 + 12'(random_range(1, 254));
+      endcase
+      traffic_width_entry = (address < 12'h200) ? int'(address[7:0]) : -1;
+      cut_write_by_cfg_reset(address, offset);
+      traffic_width_entry = -1;
+    end
+    for (int offset = 0; offset < 12; offset++)
+      cut_write_by_cfg_reset(coefficient_address(6 + offset % 3, random_range(0, 3), random_range(1, 4)), offset);
+
+    // reset swept across reads
+    for (int offset = 0; offset < 12; offset++) begin
+      address = 12'h100 + 12'(random_range(0, 511));
+      requests_before = request_count;
+      fork
+        register_check(address);
+        begin
+          wait (request_count > requests_before);
+          repeat (offset) @(negedge cfg_clk);
+          pulse_cfg_reset(RESET_CYCLES);
+        end
+      join
+      register_check(address);
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // BOTH RESETS
+  task automatic random_register_operation();
+    logic [11:0] address;
+    int set;
+    case (random_range(0, 9))
+      0, 1, 2: register_check(12'h100 + 12'(random_range(0, 511)));
+      3, 4: begin
+        address = 12'h100 + 12'(random_range(0, 511));
+        register_write(address, 32'(random64()));
+      end
+      5: begin
+        set = random_range(6, 9);
+        address = coefficient_address(set, random_range(0, 3), random_range(0, 5));
+        register_write(address, 32'(random64()));
+        register_check(address);
+      end
+      6: register_check(12'h001);
+      7: register_check(12'h002);
+      default: register_check(12'h000);
+    endcase
+  endtask
+
+  task automatic test_reset_both();
+    logic [11:0] address;
+    int choice;
+    cycle_limit = 250000;
+    initialize_tables();
+    load_random_sets(0, 10);
+    traffic_sets = 64'h3E;
+
+    // random traffic and register accesses cut at random points
+    register_activity_on = 1'b1;
+    register_activity_done = 1'b0;
+    fork
+      begin
+        while (register_activity_on) random_register_operation();
+        register_activity_done = 1'b1;
+      end
+    join_none
+    for (int iteration = 0; iteration < 30; iteration++) begin
+      traffic_field_min = random_range(1, 4);
+      traffic_field_max = traffic_field_min + random_range(0, 30);
+      traffic_gap_percent = random_range(0, 60);
+      traffic_on = 1'b1;
+      repeat (random_range(20, 500)) @(negedge clk);
+      choice = iteration % 4;
+      case (choice)
+        0: pulse_compute_reset(RESET_CYCLES);
+        1: pulse_cfg_reset(RESET_CYCLES);
+        2: pulse_both_resets(RESET_CYCLES, RESET_CYCLES);
+        default: fork
+          pulse_compute_reset(RESET_CYCLES);
+          begin
+            repeat (random_range(0, 6)) @(negedge clk);
+            pulse_cfg_reset(RESET_CYCLES);
+          end
+        join
+      endcase
+      if (random_percent(25)) begin
+        traffic_on = 1'b0;
+        wait_idle();
+      end
+    end
+    register_activity_on = 1'b0;
+    wait (register_activity_done);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_status_idle();
+
+    // both resets in each cycle of a register transfer
+    traffic_field_min = 2;
+    traffic_field_max = 10;
+    traffic_gap_percent = 20;
+    traffic_on = 1'b1;
+    for (int offset = 0; offset < 28; offset++) begin
+      address = (offset % 2 == 0) ? 12'h100 + 12'(random_range(1, 254)) : 12'h200 + 12'(random_range(1, 254));
+      requests_before = request_count;
+      fork
+        register_write(address, 32'(random64()));
+        begin
+          wait (request_count > requests_before);
+          repeat (offset) @(negedge clk);
+          pulse_both_resets(RESET_CYCLES, RESET_CYCLES);
+        end
+      join
+      register_check(address - 12'd1);
+      register_check(address);
+      register_check(address + 12'd1);
+    end
+    for (int offset = 0; offset < 28; offset++) begin
+      address = 12'h100 + 12'(random_range(0, 511));
+      requests_before = request_count;
+      fork
+        register_check(address);
+        begin
+          wait (request_count > requests_before);
+          repeat (offset) @(negedge clk);
+          pulse_both_resets(RESET_CYCLES, RESET_CYCLES);
+        end
+      join
+      register_check(address);
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // EXTREMES
+  task automatic walk_steps(input bit on_x, input bit on_y);
+    int steps [$];
+    longint x;
+    longint y;
+    steps = '{0, 1, 2, 62, 63, 64, 65, 126, 127};
+    for (int power = 7; power <= 17; power++) begin
+      steps.push_back((1 << power) - 1);
+      steps.push_back(1 << power);
+      steps.push_back((1 << power) + (1 << (power - 4)) - 1);
+      steps.push_back((1 << power) + (1 << (power - 4)));
+    end
+    steps.push_back((1 << 18) - 2);
+    steps.push_back((1 << 18) - 1);
+    x = 0;
+    y = 0;
+    push_shot(make_shot(x, y, 0, 0, 0, 0), 0);
+    foreach (steps[i]) begin
+      if (steps[i] > 131071) begin
+        x = -131072;
+        y = -131072;
+        push_shot(make_shot(x, y, 0, 0, 0, 0), 0);
+      end
+      if (on_x) x = (x + steps[i] <= 131071) ? x + steps[i] : x - steps[i];
+      if (on_y) y = (y + steps[i] <= 131071) ? y + steps[i] : y - steps[i];
+      push_shot(make_shot(x, y, random_range(-2048, 2047), random_range(-2048, 2047),
+                          random_range(0, 1023), random_range(0, 1023)), 0);
+    end
+  endtask
+
+  task automatic test_extremes();
+    set_words_t words;
+    logic [31:0] patterns [11];
+    longint corners [5];
+    longint sub_values [7];
+    int width;
+    int height;
+    longint y;
+    cycle_limit = 120000;
+    patterns = '{32'h7FFF_FFFF, 32'h8000_0000, 32'h0000_FFFF, 32'h8000_FFFF, 32'h7FFF_0000,
+                 32'h0000_FFF0, 32'h0001_FFF0, 32'h0000_FFF8, 32'hFFF7_0000, 32'hFFF6_0000,
+                 32'h0000_0008};
+    corners = '{-131072, 131071, 0, 1, -1};
+    sub_values = '{-2048, 2047, 0, 1, -1, 3, -3};
+    for (int index = 0; index < 256; index++)
+      register_write(12'h100 + 12'(index), random_percent(80) ? patterns[random_range(0, 10)] : 32'(random64()));
+    initialize_settle_unique();
+
+    // all extremes, then mixes of them
+    words = '0;
+    for (int row = 0; row < 4; row++)
+      for (int slot = 0; slot < 7; slot++)
+        if (!reserved_slot(row, slot)) words[row][slot] = 18'h1FFFF;
+    load_set(0, words);
+    for (int row = 0; row < 4; row++)
+      for (int slot = 0; slot < 7; slot++)
+        if (!reserved_slot(row, slot)) words[row][slot] = 18'h20000;
+    load_set(1, words);
+    for (int row = 0; row < 4; row++)
+      for (int slot = 0; slot < 7; slot++)
+        if (!reserved_slot(row, slot)) words[row][slot] = 18'h20001;
+    load_set(2, words);
+    for (int set = 3; set < 10; set++) load_random_set(set, 2, -1);
+
+    // ties: rnd_19 of c00, rnd_17 of level 1, rnd_14 of the subfield
+    words = '0;
+    words[3][2] = 18'd2;
+    words[3][5] = 18'h3FFFE;
+    words[0][1] = 18'd1;
+    words[1][3] = 18'h3FFFF;
+    words[2][0] = 18'd8192;
+    words[2][3] = 18'h3E000;
+    words[2][4] = 18'd1;
+    load_set(10, words);
+    words = '0;
+    words[3][0] = 18'd1;
+    words[3][1] = 18'h3FFFF;
+    words[0][6] = 18'd3;
+    words[1][4] = 18'h3FFFD;
+    words[2][1] = 18'd8192;
+    words[2][2] = 18'h3E000;
+    load_set(11, words);
+
+    // corners with v alternating in sign at the full rate
+    push_marker(0, 0);
+    for (int index = 0; index < 400; index++) begin
+      if (index % 3 == 0) push_marker(random_range(0, 9), 0);
+      y = random_percent(70) ? 131071 : longint'(random_range(1, 131071));
+      if (index % 2 == 1) y = (y == 131071) ? -131072 : -y;
+      width = 8 * (random_percent(50) ? random_range(0, 1) * 127 : random_range(0, 127)) + random_range(0, 1) * 7;
+      height = 8 * random_range(0, 127) + random_range(0, 7);
+      push_shot(make_shot(corners[random_range(0, 4)], y, sub_values[random_range(0, 6)],
+                          sub_values[random_range(0, 6)], width, height), 0);
+    end
+
+    // ties
+    for (int set = 10; set < 12; set++) begin
+      push_marker(set, 0);
+      for (int index = 0; index < 60; index++) begin
+        push_shot(make_shot(clamp_position(corners[random_range(0, 4)] * ((index % 4) + 1) / 4 +
+                                           ((index % 2) ? 65536 : -65536)),
+                            (index % 2) ? 65536 : -65536, sub_values[random_range(0, 6)],
+                            sub_values[random_range(0, 6)], random_range(0, 1023), random_range(0, 1023)), 0);
+      end
+    end
+
+    // settling steps at the bin edges, back to back
+    push_marker(3, 0);
+    repeat (100) push_random_shot(0);
+    walk_steps(1'b1, 1'b0);
+    walk_steps(1'b0, 1'b1);
+    walk_steps(1'b1, 1'b1);
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // Distinct settling words, so that a wrong bin shows.
+  task automatic initialize_settle_unique();
+    logic [15:0] value;
+    foreach (settle_value_used[i]) settle_value_used[i] = 1'b0;
+    for (int index = 0; index < 256; index++) begin
+      do value = 16'(random64()); while (settle_value_used[value]);
+      settle_value_used[value] = 1'b1;
+      register_write(12'h200 + 12'(index), {16'(random64()), value});
+    end
+  endtask
+
+  // VECTORS
+  logic [43:0] config_words [0:8191];
+  logic [80:0] stream_words [0:16383];
+  logic [107:0] expect_words [0:16383];
+  logic [31:0] count_words [0:2];
+
+  task automatic run_vector_case(input string name);
+    string prefix;
+    int file;
+    int expect_index;
+    int results;
+    bit written [4096];
+    bit set_used [64];
+    string vector_files [3];
+    vector_files = '{"_config.hex", "_stream.hex", "_expect.hex"};
+    prefix = {"tests/cases/", name};
+    file = $fopen({prefix, "_count.hex"}, "r");
+    if (file == 0) begin
+      report_error($sformatf("vector case %s is missing (%s_count.hex)", name, prefix));
+      return;
+    end
+    $fclose(file);
+    foreach (count_words[i]) count_words[i] = '1;
+    $readmemh({prefix, "_count.hex"}, count_words);
+    if (count_words[2] == '1 || count_words[0] > 8192 || count_words[1] > 16384 || count_words[2] > 16384) begin
+      report_error($sformatf("vector case %s has unreadable counts", name));
+      return;
+    end
+    foreach (config_words[i]) config_words[i] = '1;
+    foreach (stream_words[i]) stream_words[i] = '1;
+    foreach (expect_words[i]) expect_words[i] = '1;
+    foreach (vector_files[i]) begin
+      file = $fopen({prefix, vector_files[i]}, "r");
+      if (file == 0) begin
+        report_error($sformatf("vector file %s%s is missing", prefix, vector_files[i]));
+        return;
+      end
+      $fclose(file);
+    end
+    $readmemh({prefix, "_config.hex"}, config_words);
+    $readmemh({prefix, "_stream.hex"}, stream_words);
+    $readmemh({prefix, "_expect.hex"}, expect_words);
+    if (count_words[0] > 0 && config_words[count_words[0] - 1] == '1 ||
+        count_words[1] > 0 && stream_words[count_words[1] - 1] == '1 ||
+        count_words[2] > 0 && expect_words[count_words[2] - 1] == '1) begin
+      report_error($sformatf("vector case %s holds fewer words than its count file says", name));
+      return;
+    end
+
+    // fresh state of both domains
+    pulse_both_resets(8, RESET_CYCLES);
+    repeat (8) @(negedge clk);
+
+    // words the stream needs and the configuration leaves unwritten start at zero
+    for (int i = 0; i < count_words[0]; i++) written[config_words[i][43:32]] = 1'b1;
+    set_used[0] = 1'b1;
+    for (int i = 0; i < count_words[1]; i++) if (stream_words[i][80]) set_used[stream_words[i][5:0]] = 1'b1;
+    for (int address = 12'h100; address < 12'h300; address++)
+      if (!written[address]) register_write(12'(address), '0);
+    for (int set = 0; set < 64; set++) begin
+      if (!set_used[set]) continue;
+      for (int slot = 0; slot < 32; slot++)
+        if (register_kind(coefficient_address(set, slot / 8, slot % 8)) == REGISTER_COEFFICIENT &&
+            !written[coefficient_address(set, slot / 8, slot % 8)])
+          register_write(coefficient_address(set, slot / 8, slot % 8), '0);
+      coefficient_loaded[set] = 1'b1;
+    end
+
+    for (int i = 0; i < count_words[0]; i++) register_write(config_words[i][43:32], config_words[i][31:0]);
+
+    expect_index = 0;
+    results = int'(delivered_total);
+    for (int i = 0; i < count_words[1]; i++) begin
+      push_item(stream_words[i][80], stream_words[i][79:0], 0);
+      if (!stream_words[i][80]) begin
+        stimulus_queue[stimulus_queue.size() - 1].has_expect = 1'b1;
+        stimulus_queue[stimulus_queue.size() - 1].expect_word = expect_words[expect_index];
+        expect_index++;
+      end
+    end
+    if (expect_index != count_words[2])
+      report_error($sformatf("vector case %s: %0d shots in the stream, %0d results in the file",
+                             name, expect_index, count_words[2]));
+    wait_idle();
+    $display("vector case %s: %0d writes, %0d results compared", name, count_words[0],
+             int'(delivered_total) - results);
+  endtask
+
+  task automatic test_vectors();
+    cycle_limit = 300000;
+    run_vector_case("vectors_random");
+    run_vector_case("vectors_extremes");
+    check_status_idle();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clock_period));
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    foreach (coefficient_loaded[i]) coefficient_loaded[i] = 1'b0;
+    foreach (shaping_model[i]) shaping_model[i] = '0;
+    foreach (settle_model[i]) settle_model[i] = '0;
+    foreach (coefficient_model[i]) coefficient_model[i] = '0;
+    $display("test %s, seed %0d, clk period %0.3f ns, %0d multipliers", test_name, seed, clock_period,
+             MULTIPLIERS);
+    fork
+      run_compute_clock();
+      run_cfg_clock();
+    join_none
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "fields": test_fields();
+      "fieldrate": test_fieldrate();
+      "regs": test_regs();
+      "queue": test_queue();
+      "reset_clk": test_reset_clk();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "extremes": test_extremes();
+      "vectors": test_vectors();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
