@@ -40,11 +40,29 @@ module dcu_issue
   logic       grant_now;
   logic       read_now;
   logic       pop_now;
+  logic [2:0] since_read;                  // cycles since the last read, held at 5
+  logic       spacing_ok;
+
+  // READ SPACING
+  // The six-multiplier schedule shares units between shots three cycles
+  // apart, and a gap of exactly four cycles makes two shots meet in one unit.
+  // Reads are therefore three cycles apart, or five and more.
+  assign spacing_ok = (EVAL_MULTIPLIERS != 6) | (since_read != 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      since_read <= 3'd5;
+    end else if (read_now) begin
+      since_read <= 3'd1;
+    end else if (since_read != 3'd5) begin
+      since_read <= since_read + 3'd1;
+    end
+  end
 
   assign slot_free = (slot_wait == 2'd0);
   assign first_of_field = list_head_valid & (list_head_addr == read_address);
   assign grant_now = slot_free & table_request & ~grant_taken;
-  assign read_now = slot_free & ~grant_now & ~queue_empty & (~first_of_field | set_ready);
+  assign read_now = slot_free & spacing_ok & ~grant_now & ~queue_empty & (~first_of_field | set_ready);
   assign pop_now = read_now & first_of_field;
 
   always_ff @(posedge clk) begin
