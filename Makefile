@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts route cell-counts clean-flow
+.PHONY: FORCE synth floorplan pdn place cts repair route cell-counts clean-flow
 
 # FLOW STAGES
 synth: $(BUILD_DIR)/synth.v
@@ -41,6 +41,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+repair: $(BUILD_DIR)/repair.odb
 route: $(BUILD_DIR)/route.odb
 
 $(BUILD_DIR)/synth.stamp: FORCE
@@ -80,13 +81,23 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/cts.log; exit 1; }
+	@cat $(BUILD_DIR)/cts.summary.txt
 
-$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb FORCE
+$(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/repair.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/repair.log; exit 1; }
+	@cat $(BUILD_DIR)/repair.summary.txt
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repair.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
+	@cat $(BUILD_DIR)/route.summary.txt
 
 # Synthesis at both multiplier counts, for the area decision
 cell-counts:

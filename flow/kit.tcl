@@ -7,13 +7,20 @@ set macro_masters {
 }
 
 # CORNERS
-# Timing is reported at the slow corner, hold is repaired at the fast one.
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $macro_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+# Timing is reported at the slow corner and hold is repaired at the fast one.
+# A stage may load fewer corners by setting kit_corners first.
+set corners {slow fast}
+if {[info exists ::kit_corners]} {
+  set corners $::kit_corners
+}
+set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $macro_corner $corner].lib
+  }
 }
 
 # CELLS KEPT OUT OF REPAIR

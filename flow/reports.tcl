@@ -89,9 +89,11 @@ proc report_fanouts {drivers} {
 proc report_timing_summary {stage} {
   summary [format "%s setup WNS %.3f ns  TNS %.3f ns (func, slow)" $stage \
     [expr {[worst_slack -max -corner slow]}] [expr {[total_negative_slack -max -corner slow]}]]
-  summary [format "%s hold  WNS %.3f ns (func, fast)" $stage [expr {[worst_slack -min -corner fast]}]]
+  if {"fast" in $::corners} {
+    summary [format "%s hold  WNS %.3f ns (func, fast)" $stage [expr {[worst_slack -min -corner fast]}]]
+    report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $::report_prefix.hold.txt
+  }
   report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 -format full_clock_expanded \
     > $::report_prefix.setup.txt
-  report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $::report_prefix.hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_prefix.electrical.txt
 }

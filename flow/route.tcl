@@ -1,6 +1,6 @@
 set build_dir $::env(BUILD_DIR)
 set flow_dir [file dirname [info script]]
-read_db $build_dir/cts.odb
+read_db $build_dir/repair.odb
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
 set report_prefix $build_dir/route

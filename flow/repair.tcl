@@ -1,0 +1,33 @@
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [info script]]
+read_db $build_dir/cts.odb
+source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
+set report_prefix $build_dir/repair
+file delete $report_prefix.summary.txt
+
+# CONSTRAINTS
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_timing_summary tree
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, with a small
+# hold margin for the parasitics that routing adds.
+set_max_transition 0.6 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary repair
+report_stages
+report_design_area >> $report_prefix.summary.txt
+
+write_db $build_dir/repair.odb
