@@ -11,19 +11,34 @@ from the main-field step. The corrected shot leaves on the east edge, one
 shot every two compute cycles (68.5 M shots/s at 137 MHz).
 
 The block is one flat hard macro, ``coconut_dcu``, on IHP SG13G2. It contains
-about 31,000 standard cells and seven SRAM macros.
+about 24,000 standard cells and seven SRAM macros. What is seen at the ports
+and registers, and the performance, are specified in the interface notes.
 
 Clocks and parameters
 ---------------------
 
-=================== ========== ==========================================
-item                value      note
-=================== ========== ==========================================
-``clk``             7.30 ns    compute clock, pipeline and all macros
-``cfg_clk``         20 ns      register-port front end only, asynchronous
-scan shift          40 ns      both clocks, mode ``scan_shift``
-``EVAL_MULTIPLIERS`` 9 or 6    9 gives one shot every 2 cycles, 6 every 3
-=================== ========== ==========================================
+==================== ========== ==========================================
+item                 value      note
+==================== ========== ==========================================
+``clk``              7.30 ns    compute clock, pipeline and all macros
+``cfg_clk``          20 ns      register-port front end only, asynchronous
+scan shift           40 ns      both clocks, mode ``scan_shift``
+``EVAL_MULTIPLIERS`` 9 or 6     9 gives one shot every 2 cycles, 6 every 3
+==================== ========== ==========================================
+
+The multiplier count was decided from the first synthesis at both values
+(``make cell-counts``), which counted the standard cells without buffers.
+
+==================== =========== ======================================
+``EVAL_MULTIPLIERS`` cells       shots per kcycle
+==================== =========== ======================================
+9                    24,198      500
+6                    19,212      333
+==================== =========== ======================================
+
+We keep nine. It is the nearer of the two to the planned 31,000 cells, and it
+gives the full shot rate. The synthesis behind the floorplan run quoted under
+Floorplan counted 24,201 cells at nine.
 
 Number formats
 --------------
@@ -105,9 +120,10 @@ level            result                                           format
 P in the last row is the commanded position of the axis (X for the X axis,
 Y for the Y axis). Since rounding half up commutes with adding an integer,
 the position enters level 3's adder tree as one more row (P * 2^21) and the
-saturation follows level 3's carry-propagate adder. The formats of a to b2
+saturation follows level 3's carry-propagate adder. The sum 4 * P + p needs
+21 bits, and sat_s20 is applied to those 21 bits. The formats of a to b2
 hold the largest magnitude that their inputs can give (for example
-|b2| < 2^17 (1 + 2 + 3)), so the levels need no saturation of their own.
+abs(b2) < 2^17 (1 + 2 + 3)), so the levels need no saturation of their own.
 
 Subfield correction
 -------------------
@@ -123,20 +139,23 @@ Shaping correction
 
 The shaping table has 256 words of 32 bits: entries 0 to 127 for width,
 128 to 255 for height. A word holds ``base`` in bits [15:0] (u16, LSB = 1/16
-of a DAC LSB) and ``slope`` in bits [31:16] (s16, change per segment in the
-same unit). For a 10-bit width W, segment s = W[9:3] and fraction f = W[2:0]:
+of an output LSB) and ``slope`` in bits [31:16] (s16, change per segment in
+the same unit). For a 10-bit width W, segment s = W[9:3] and fraction
+f = W[2:0]:
 
     width = sat_u12(rnd_7(base[s] * 8 + slope[s] * f))
 
-Height uses entry 128 + H[9:3] in the same way.
+Height uses entry 128 + H[9:3] in the same way. How an output LSB relates to
+the DAC is set by the calibration that writes the table.
 
 Settling count
 --------------
 
 The step is the larger of the absolute X and Y differences between the
 commanded main-field position of this shot and of the previous shot
-(u18). After a reset of ``clk`` the previous position is (0, 0). The step is
-binned on a logarithmic scale into 256 bins:
+(u18). Only shots update the previous position, markers do not, and it is
+(0, 0) after a reset of ``clk``. The step is binned on a logarithmic scale
+into 256 bins:
 
 - step < 64: bin = step;
 - otherwise, with e the position of the leading one (6 to 17):
@@ -161,58 +180,135 @@ row   slot 0  slot 1  slot 2  slot 3  slot 4  slot 5  slot 6  consumer
 3     c01 X   c10 X   c00 X   c01 Y   c10 Y   c00 Y   unused  levels 2, 3
 ===== ======= ======= ======= ======= ======= ======= ======= =============
 
-Fields
-------
-
-A marker starts a new field. It takes no queue entry. It is kept in the
-marker list as the queue address at which the next shot will be written
-(9 bits, with the wrap bit, so a full queue cannot alias) and its set number.
-A marker that arrives with no shot since the previous marker has the same
-address and replaces that entry, so only the last of consecutive markers
-takes effect. If the set loader had started on the replaced set, it starts
-again. A trailing marker with no shot after it stays in the list and takes
-effect with the next shot.
-
-After a reset of ``clk`` the marker list holds one entry, set 0 at queue
-address 0, so shots before the first marker use set 0.
-
-The set loader reads the four rows of the set at the head of the list into
-shadow registers. Each unit copies its own coefficients from the shadow when
-the first shot of the new field reaches it, X coefficients in that shot's X
-cycle and Y coefficients in its Y cycle. The last shot of the old field
-therefore keeps its own set throughout. The set number travels with the
-first shot, and each copy checks it in an assertion.
-
-Fields of two or more shots run at full rate. A one-shot field costs issue
-stall cycles until the next set is in the shadow (the figure is measured by
-the bench and stated in the interface notes).
-
 Pipeline
 --------
 
 Latency is counted from the clock edge at which the queue macro samples the
 read address (edge 0) to the edge that loads ``dac_data``. Cycle n is the
-interval after edge n. With nine multipliers:
+interval after edge n. The issue unit decides in cycle -2 to read and
+registers the read enable at edge -1. It reads one shot every two cycles
+with nine multipliers and every three with six.
+
+With nine multipliers the evaluator handles X and Y on alternate cycles
+(Y one edge behind X). Each level is two pipeline stages, cut about four
+3:2 levels into its compression tree.
 
 ===== ======================================== ==============================
-edge  evaluator (X; Y one edge later)           other units
+edge  evaluator with nine multipliers           other units
 ===== ======================================== ==============================
 1     queue data in capture flops at the pins
 2     transport stage, u and v Booth-recoded   settling step, width address
-3, 4  level 1                                  log bin, width and height
-                                               entries, subfield
-5, 6  level 2                                  interpolation, settling read
-7, 8  level 3, position, saturation (Y at 9)
+3, 4  level 1 (X result at 4, Y at 5)          width entry read at 3, height
+                                               at 4, log bin at 3, subfield
+                                               first stage X at 4, Y at 5
+5, 6  level 2 (X result at 6, Y at 7)          subfield X at 5, Y at 6,
+                                               settling read at 4, count at 6
+7, 8  level 3 with position and saturation     width at 7, height at 8
+      (X result at 8, Y at 9)
 10    ``dac_data`` registered at the east edge
 ===== ======================================== ==============================
 
-The latency is 10 cycles with nine multipliers and at most 14 with six.
+With six multipliers both axes are computed at once, each on two units. Unit
+A forms one product and unit B two. A product's operands are applied in one
+cycle and its result is registered two edges later.
+
+====== ========================== ========================== ==============
+cycle  unit A (one product)       unit B (two products)      result edge
+====== ========================== ========================== ==============
+2      a = c02 + v c03                                       4
+3      b = c11 + v c12            c = c20 + v c21 + u c30    5
+4      a2 = c01 + v a                                        6
+5                                 b2 = c10 + v b + u c       7
+7                                 p = c00 + v a2 + u b2, P   9
+====== ========================== ========================== ==============
+
+Unit A is busy in cycles 2 to 4 and unit B in cycles 3, 5 and 7, so two
+shots collide when their reads are 1, 2 or 4 cycles apart. Issue therefore
+keeps reads exactly three cycles apart or at least five, never four. Both
+axis results load at edge 9 and ``dac_data`` at edge 10.
+
+The latency is 10 cycles at both multiplier counts, four inside the cap of
+14. Each unit's result register holds its value for one shot period, and
+``dcu_output`` aligns the results to the ``dac_data`` edge with delay
+registers. The result edges are constants of ``dcu_pkg``.
+
+Fields and set loading
+----------------------
+
+A marker starts a new field. It takes no queue entry. The marker list holds
+four entries, each the queue address at which the next shot will be written
+(9 bits, with the wrap bit, so a full queue cannot alias) and the set
+number. After a reset of ``clk`` the list holds one entry, set 0 at address
+0, so the first shot after reset starts a field with set 0. A marker whose
+address equals that of the list's tail had no shot since the tail was
+written, and it replaces the tail's set. Only the last of consecutive
+markers therefore takes effect. A trailing marker waits in the list for the
+next shot. Issue finds the first shot of a field by comparing the address
+of the list head with the read address, and it takes the head off the list
+when it reads that shot (a tagged read).
+
+The set loader reads the four rows of the head's set into four shadow rows.
+Each shadow row carries the set number that it was loaded from, and every
+copy asserts that number against the number carried by the shot. After a
+tagged read at edge T the new head is visible in cycle T, and the loader
+starts on it in that cycle. It reads rows 0 to 3 at edges T+2 to T+5 from
+both coefficient macros at once and writes the shadow rows at edges T+4 to
+T+7. The loader starts again from row 0 when the head's set is replaced
+(``list_head_replaced``), when ``list_head_set`` changes for any reason, and
+when a register write goes to the head's set.
+
+Each consumer copies its own coefficients from the shadow when the first
+shot of the new field reaches it. The copies are registered at these edges
+of that shot:
+
+============ ==================== ================ ==================
+shadow row   consumer             nine multipliers six multipliers
+============ ==================== ================ ==================
+0            level 1, X           2                2
+1            level 1, Y           3                2
+2            subfield             X 3, Y 4         X 3, Y 4
+3 (c01, c10) level 2              X 4, Y 5         4
+3 (c00)      level 3              X 6, Y 7         5
+============ ==================== ================ ==================
+
+Every coefficient, constant terms included, enters its level's first stage,
+so the last shot of the old field keeps its own set in every stage (Design
+review, DR-8). A load started in cycle T writes each shadow row no earlier
+than the last copy of that row for the shot read at T (row 0 at T+4 after
+its copy at T+2, row 3 at T+7 with its last copy at T+7). The copy at edge
+T+7 still takes the old row, because it samples the value held before the
+edge.
+
+``set_ready`` is high in cycle c when a tagged read may take place at edge
+c+2. It rises two cycles after the load starts, while the read of row 1 is
+being driven, and it is low in a cycle in which the load restarts. A field
+of two or more shots whose marker is in the list by then never waits for
+its set. A field of one shot makes the next
+tagged read wait, and the interface notes give the cost.
+
+Register access to the coefficient macros shares their port with the
+loader. An access is issued only in a cycle in which the loader issues no
+read, so the loader never waits. The access reaches the macro two edges
+after it is issued, and its completion is signalled four cycles after
+issue. With nine multipliers and fields of two shots back to back the
+loader reads in every cycle, so an access then waits for a field of three or
+more shots.
+
+Register access to the shaping and settling tables takes an issue slot in
+place of a shot. Issue grants a pending table access the next slot S ahead
+of any waiting shot, and no shot is read at edge S. The granted slot runs
+down the pipeline like a shot. The shaping macro is accessed at edge S+3
+and the settling macro at edge S+4, which are the edges that a shot read at
+S would have used. A shot read at edge T reads its width entry at T+3, its
+height entry at T+4 and its settling bin at T+4, so shots read at or before
+S-2 see the old word and shots read at or after S+2 the new one. The width
+and height of one shot always come from the same version of the table.
 
 Unit boundaries
 ---------------
 
 These are the signals between units at the top level. Timing is given in
-edges relative to edge 0 of the shot.
+edges and cycles relative to edge 0 of the shot.
 
 =========================== ===== ==========================================
 signal                      width meaning
@@ -224,19 +320,160 @@ signal                      width meaning
 ``issue_new_field``         1     with ``issue_start``: first shot of a field
 ``issue_set``               6     with ``issue_new_field``: its set number
 ``list_head_valid``         1     the marker list is not empty
+``list_head_addr``          9     queue address of the head's first shot
 ``list_head_set``           6     set of the list head
 ``list_head_replaced``      1     pulse: a marker replaced the head's set
 ``issue_pop``               1     cycle -1 of a tagged shot: head is taken
-``set_ready``               1     issue may read a tagged shot in this cycle
+``set_ready``               1     a tagged read may take place two edges on
+``table_request``           1     a register table access is pending
+``table_grant``             1     cycle S+1 of a granted table slot S
+``coef_req``, ``coef_done`` 1     register coefficient access and its end
 =========================== ===== ==========================================
 
-Each result is held in its unit's output register from the edge below
-until the next shot's result replaces it, and ``dcu_output`` aligns them to
-the ``dac_data`` edge with delay registers. The edges are constants of
-``dcu_pkg`` as functions of ``EVAL_MULTIPLIERS``.
+Timing budgets
+--------------
 
-Register access
----------------
+The port budgets and loads are those of the constraints. Every input,
+clocks included, is driven by ``sg13g2_buf_4``. The output loads are 10 fF
+on ``shot_ready`` (about 30 um to the shot generator), 60 fF on ``dac_*``
+(about 330 um to the first repeater toward the DAC interfaces) and 20 fF on
+``reg_*`` and ``scan_out``. The budgets below take the slow corner, the
+setup uncertainty and 5% OCV on cells and wires. The flop figures (setup
+0.30 ns, clock-to-output 0.44 ns) and the macros' clock-to-output (5.0 to
+5.6 ns) are read from the kit's slow-corner Liberty files.
 
-The register map, the four-phase handshake, table access against the
-pipeline and the resets are specified in the interface notes.
+================= ======================================================
+path              budget
+================= ======================================================
+macro read        7.30 - 0.22 - 0.30 - 0.28 (5% of 5.6 ns) leaves 6.5 ns,
+                  so 0.9 to 1.5 ns remain after the macro's clock-to-output.
+                  Read data goes straight into capture flops at the pins.
+shot inputs       7.30 - 2.9 - 0.22 leaves about 4.2 ns from the pin to the
+                  input registers, which have no logic in front.
+``shot_ready``    2.9 ns outside, mirroring the inputs, which leaves about
+                  4.2 ns from the clock to the pin. The port flop is
+                  registered.
+``dac_*``         7.30 - 3.65 - 0.22 leaves about 3.4 ns from the clock to
+                  the pin, so the output registers sit at the east edge.
+``reg_*``         9 ns outside on the 20 ns period in each direction, which
+                  leaves 20 - 9 - 0.6 = 10.4 ns inside. Both directions are
+                  registered at the north edge.
+crossings         at most one period of the receiving clock (7.30 ns into
+                  ``clk``, 20 ns into ``cfg_clk``) on every path between
+                  the clocks, with no hold check between them.
+evaluator stage   7.30 - 0.22 - 0.30 - 0.44 leaves 6.34 ns, and OCV on the
+                  logic and the clock paths takes about 0.4 ns, so about
+                  5.9 ns remain for logic. About 1 ns of it goes to the
+                  fanout of the shared operands. Every stage must lie within
+                  25% of the period (1.825 ns) of the slowest.
+latency           10 cycles of the 14 allowed.
+================= ======================================================
+
+The crossing bounds hold because the request and acknowledge pass two-flop
+synchronizers and the held address, data and read data are sampled only
+after them. The reset pins are bounded by one period of their own clock,
+since each is released through a synchronizer.
+
+Floorplan
+---------
+
+The die is a rectangle of exactly 1.5:1, wide east to west. It is sized for
+56% utilization, where utilization is the standard-cell area of the
+scan-inserted netlist before timing repair plus the macro area, over the
+core area. The macros cover about 552,800 um2 (2 x 93,180 for coefficients,
+3 x 96,270 for the queue, 49,490 for shaping and 28,130 for settling).
+
+The core lies inside the die by a margin of 35.04 um east and west and
+34.02 um north and south (73 sites and 9 rows). The margin holds the power
+ring on Metal5 and TopMetal1, a VDD and a VSS ring of 6 um each with 3 um
+between them and 6 um from the core, which takes 21 um of it. The floorplan script
+solves (1.5 h - 70.08) (h - 68.04) = (cell area + macro area) / 0.56 for the
+die height h, rounds h up to a whole number of rows (3.78 um) and sets the
+width to 1.5 h. The floorplan step of the placement run at
+``EVAL_MULTIPLIERS`` = 9 (``make place``) gave these figures.
+
+====================== ====================
+item                   value
+====================== ====================
+standard-cell area     413,378 um2
+macro area             552,777 um2
+core area              1,725,830 um2
+die                    1695.33 x 1130.22 um
+core                   1624.80 x 1062.18 um
+utilization            0.5598
+====================== ====================
+
+The outline is fixed at RTL freeze from the measured netlist.
+
+Every macro pin lies on the macro's bottom edge on Metal2. Macros are
+placed only in R0 (pins facing south) or MX (pins facing north), always with
+the pins facing logic. Each macro has a halo of 10 um with no rows under it,
+and macros side by side are 20 um apart. The macros are about 4,330 um wide
+in total against a core of 1,625 um, so we place them in three rows:
+
+- South edge, MX: queue macros 0 and 1, west to east (1,426 um).
+- Second row, R0, 150 um above the top of the first: queue macro 2 over
+  queue macro 0, a gap of 220 um, then the shaping and settling macros
+  (1,596 um, the widest row).
+- North edge, R0: the two coefficient macros (1,589 um).
+
+The band between the first two rows is the front channel. It holds the
+input registers, queue control, read capture flops, shaping interpolation
+and settling logic. The read record rises through the 220 um gap into the
+middle band, which holds the evaluator, the subfield unit and, against the
+east edge, the output stage. The set loader and shadow rows sit below the
+coefficient macros.
+
+Pins are placed by edge from the macro positions, on Metal3 on the west and
+east edges and on Metal2 and Metal4 on the north and south edges:
+
+- ``shot_*`` on the west edge, across the mouth of the front channel;
+- ``dac_*`` on the east edge, in the middle band between the second row and
+  the coefficient macros;
+- ``reg_*``, ``cfg_clk`` and ``cfg_rst_n`` on the north edge, east of the
+  coefficient macros, where the front end sits;
+- ``clk``, ``rst_n``, ``test_mode`` and ``scan_*`` on the south edge, east of
+  queue macro 1.
+
+Clocking and reset
+------------------
+
+``clk`` clocks the whole pipeline and all seven macros. ``cfg_clk`` clocks
+only the register-port front end (``dcu_reg_port``). The request crosses into
+``clk`` through a two-flop synchronizer without reset in ``dcu_reg_bank``,
+and the acknowledge returns through a two-flop synchronizer in the front
+end. The held write flag, address, write data and read data take no reset
+and load only when their side starts or finishes a transfer, so a reset of
+one side never changes what the other side is reading (Design review,
+DR-10).
+
+Clock gates are the kit's scan-enabled latch gate (``sg13g2_slgcp_1``)
+behind ``dcu_clock_gate``. They sit in front of the shot input registers,
+the read capture flops, the shadow rows, the coefficient copies, the
+evaluator and subfield stages, the result and output registers, the shot
+counter and the register read data. ``scan_en`` holds every gate open. The
+clock tree is built at the slow corner from one ``sg13g2_buf_16`` root, with
+leaf clusters of at most eight sinks and buffers every 100 um along the
+trunk.
+
+Each reset passes ``dcu_reset_sync``. Two flops cleared asynchronously by the
+pin give ``rst_n_async``, which asserts at once and is released at the
+second clock edge. A third flop without reset gives ``rst_n_sync``, whose
+assertion is synchronized as well. In the ``clk`` domain ``rst_n_async``
+clears ``shot_ready``, the evaluator, subfield and output pipelines,
+``dac_valid``, ``dac_data``, the shot counter and the status set.
+``rst_n_sync`` resets all state that reaches a macro pin or a clock-gate
+enable: the queue pointers, the marker list, issue, the shaping and settling
+control, the register bank and the set loader (Design review, R-1). The
+flops that drive macro enables, address, data and mask take no asynchronous
+reset (Design review, DR-9). In the ``cfg_clk`` domain ``rst_n_async`` clears
+the front end, and ``rst_n_sync`` is unused. In scan test (``test_mode``
+high) both outputs follow the pin directly.
+
+We stitch eight chains by location. Chain 7 holds every ``cfg_clk`` flop, and
+chains 0 to 6 divide the ``clk`` flops along one serpentine path over the
+core. No chain ends on a synchronizer's first stage. In ``scan_shift``
+both clocks run at 40 ns.
+
+What each reset does at the ports, and the minimum reset lengths, are
+specified in the interface notes.
