@@ -14,6 +14,8 @@ module coconut_dcu_tb;
   localparam int PIPELINE_SHOTS = 8;        // shots read from the queue and not yet delivered
   localparam int RESET_CYCLES = 4;          // minimum reset length, cycles of the reset's own clock
   localparam int WINDOW_TAIL = 24;
+  localparam int TRANSFER_CYCLES = 44;      // reg_req rising to reg_ack falling, in clk cycles
+  localparam int TRANSFER_CFG_CYCLES = 15;
   localparam int TRANSFER_DONE = 0;
   localparam int TRANSFER_CUT = 1;
   localparam int STALL_LIMIT = 3000;
@@ -182,7 +184,8 @@ module coconut_dcu_tb;
   endfunction
 
   task automatic finish_bench();
-    $display("%0d shots checked, %0d register transfers", delivered_total, request_count);
+    $display("%0d shots checked, %0d register transfers, the longest %0d clk cycles", delivered_total,
+             request_count, longest_transfer);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -231,7 +234,17 @@ module coconut_dcu_tb;
   always @(negedge rst_n) clear_compute_state();
 
   // The requester shares the configuration reset.
-  always @(negedge cfg_rst_n) reg_req = 1'b0;
+  always @(negedge cfg_rst_n) begin
+    reg_req = 1'b0;
+    scramble_request();
+  end
+
+  // Outside a request, and once reg_ack has risen, the block must not look at these.
+  function automatic void scramble_request();
+    reg_write = random64() >= 64'h8000_0000_0000_0000;
+    reg_addr = random_percent(50) ? 12'h100 + 12'(random_range(0, 511)) : 12'(random64());
+    reg_wdata = 32'(random64());
+  endfunction
 
   // EXPECTED RESULT
   function automatic logic [107:0] predict(input expected_t item, input bit use_old);
@@ -583,6 +596,9 @@ module coconut_dcu_tb;
   logic [31:0] operation_data = '0;
   logic [31:0] operation_read_data = '0;
   int operation_outcome = 0;
+  longint request_delivered = 0;
+  longint request_cycle = 0;
+  longint longest_transfer = 0;
   set_words_t operation_words = '0;
   int operation_style = 0;
   int operation_distinct_first = -1;
@@ -605,6 +621,8 @@ module coconut_dcu_tb;
       reg_wdata = data;
       reg_req = 1'b1;
       compute_reset_in_transfer = !rst_n;
+      request_delivered = delivered_since_reset;
+      request_cycle = cycle;
       request_count++;
       waited = 0;
       forever begin
@@ -626,10 +644,15 @@ module coconut_dcu_tb;
     end
 
     // release
+    if (!cut && kind == OPERATION_REQUEST) begin
+      @(negedge cfg_clk);
+      if (cfg_rst_n) scramble_request();
+    end
     if (!cut && kind != OPERATION_REQUEST) begin
       @(negedge cfg_clk);
       if (cfg_rst_n) begin
         reg_req = 1'b0;
+        if (kind != OPERATION_RELEASE) scramble_request();
         waited = 0;
         forever begin
           @(posedge cfg_clk);
@@ -645,6 +668,8 @@ module coconut_dcu_tb;
 
     // A transfer cut before reg_ack leaves its outcome open. One cut after reg_ack is complete.
     outcome = cut ? TRANSFER_CUT : TRANSFER_DONE;
+    if (kind == OPERATION_FULL && !cut && !compute_reset_in_transfer && cycle - request_cycle > longest_transfer)
+      longest_transfer = cycle - request_cycle;
   endtask
 
   task automatic port_read_complete(input logic [11:0] address, output logic [31:0] data);
@@ -704,8 +729,6 @@ module coconut_dcu_tb;
     logic [31:0] data;
     logic [31:0] expected;
     int outcome;
-    longint count_before;
-    count_before = delivered_since_reset;
     port_transfer(OPERATION_FULL, 1'b0, address, '0, data, outcome);
     if (outcome != TRANSFER_DONE) return;
     case (register_kind(address))
@@ -717,9 +740,9 @@ module coconut_dcu_tb;
       end
       REGISTER_COUNT: begin
         if (!compute_reset_in_transfer &&
-            (longint'(data) < count_before || longint'(data) > delivered_since_reset + 1))
+            (longint'(data) < request_delivered || longint'(data) > delivered_since_reset + 1))
           report_error($sformatf("delivered count reads %0d, between %0d and %0d expected",
-                                 data, count_before, delivered_since_reset + 1));
+                                 data, request_delivered, delivered_since_reset + 1));
       end
       default: begin
         if (model_known(address)) begin
@@ -930,6 +953,14 @@ module coconut_dcu_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Asserted at once, between edges of cfg_clk, and released on it.
+  task automatic pulse_cfg_reset_now(input int cycles);
+    cfg_rst_n = 1'b0;
+    #(cycles * CFG_PERIOD);
+    @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -1440,7 +1471,7 @@ module coconut_dcu_tb;
     traffic_sets = 64'h3E;
     traffic_gap_percent = 40;
     traffic_on = 1'b1;
-    for (int offset = 0; offset < 26; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
       case (offset % 4)
         0: address = 12'h100 + 12'(random_range(1, 126));
         1: address = 12'h180 + 12'(random_range(1, 126));
@@ -1451,7 +1482,7 @@ module coconut_dcu_tb;
     end
 
     // reset swept across reads
-    for (int offset = 0; offset < 26; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
       address = (offset % 3 == 2) ? coefficient_address(random_range(0, 9), random_range(0, 3), random_range(0, 6))
                                   : 12'h100 + 12'(random_range(0, 511));
       requests_before = request_count;
@@ -1495,6 +1526,9 @@ module coconut_dcu_tb;
       register_release();
       register_check(address_b);
     end
+
+    // a repeated transfer must use the words held at its start
+    for (int index = 0; index < 512; index++) register_check(12'h100 + 12'(index));
     check_status_idle();
   endtask
 
@@ -1505,12 +1539,16 @@ module coconut_dcu_tb;
       register_write(address, 32'(random64()));
       begin
         wait (request_count > requests_before);
-        repeat (offset) @(negedge cfg_clk);
-        pulse_cfg_reset(RESET_CYCLES);
+        repeat (offset) @(negedge clk);
+        pulse_cfg_reset_now(RESET_CYCLES);
       end
     join
     register_check(address - 12'd1);
     register_check(address + 12'd1);
+    register_check(12'h000);
+    register_check(12'h100);
+    register_check(12'h200);
+    register_check(coefficient_address(6, 0, 0));
   endtask
 
   task automatic test_reset_cfg();
@@ -1558,7 +1596,7 @@ module coconut_dcu_tb;
     end
 
     // reset swept across writes, shots using the entry under write
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
       case (offset % 3)
         0: address = 12'h100 + 12'(random_range(1, 126));
         1: address = 12'h180 + 12'(random_range(1, 126));
@@ -1568,11 +1606,15 @@ module coconut_dcu_tb;
       cut_write_by_cfg_reset(address, offset);
       traffic_width_entry = -1;
     end
-    for (int offset = 0; offset < 12; offset++)
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++)
       cut_write_by_cfg_reset(coefficient_address(6 + offset % 3, random_range(0, 3), random_range(1, 4)), offset);
 
+    // a transfer cut by cfg_rst_n must not reach any other word
+    for (int index = 0; index < 512; index++) register_check(12'h100 + 12'(index));
+    for (int slot = 0; slot < 96; slot++) register_check(coefficient_address(6 + slot / 32, (slot / 8) % 4, slot % 8));
+
     // reset swept across reads
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CFG_CYCLES; offset++) begin
       address = 12'h100 + 12'(random_range(0, 511));
       requests_before = request_count;
       fork
@@ -1664,7 +1706,7 @@ module coconut_dcu_tb;
     traffic_field_max = 10;
     traffic_gap_percent = 20;
     traffic_on = 1'b1;
-    for (int offset = 0; offset < 28; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
       address = (offset % 2 == 0) ? 12'h100 + 12'(random_range(1, 254)) : 12'h200 + 12'(random_range(1, 254));
       requests_before = request_count;
       fork
@@ -1679,7 +1721,7 @@ module coconut_dcu_tb;
       register_check(address);
       register_check(address + 12'd1);
     end
-    for (int offset = 0; offset < 28; offset++) begin
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
       address = 12'h100 + 12'(random_range(0, 511));
       requests_before = request_count;
       fork
@@ -1695,6 +1737,8 @@ module coconut_dcu_tb;
     traffic_on = 1'b0;
     wait_idle();
     check_status_idle();
+    for (int index = 0; index < 512; index++) register_check(12'h100 + 12'(index));
+    for (int slot = 0; slot < 128; slot++) register_check(coefficient_address(6 + slot / 32, (slot / 8) % 4, slot % 8));
   endtask
 
   // EXTREMES
