@@ -10,6 +10,7 @@ module dcu_reset_sync (
   logic first_stage;
   logic second_stage;
   logic third_stage;
+  logic fourth_stage;
 
   // ASYNCHRONOUS ASSERT, SYNCHRONIZED RELEASE
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -23,14 +24,17 @@ module dcu_reset_sync (
   end
 
   // SYNCHRONIZED ASSERT AND RELEASE
-  // This stage has no reset of its own, so its output changes only at a clock
-  // edge and can select the inputs of reset-free macro input flops.
+  // These stages have no reset of their own, so their output changes only at
+  // a clock edge and can select the inputs of reset-free macro input flops.
+  // The assertion arrives at any time, so it passes two flops like any other
+  // asynchronous signal.
   always_ff @(posedge clk) begin
     third_stage <= second_stage;
+    fourth_stage <= third_stage;
   end
 
   // Scan test drives both resets straight from the pin.
   assign rst_n_async = test_mode ? rst_n_in : second_stage;
-  assign rst_n_sync = test_mode ? rst_n_in : third_stage;
+  assign rst_n_sync = test_mode ? rst_n_in : fourth_stage;
 
 endmodule

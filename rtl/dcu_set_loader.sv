@@ -300,10 +300,11 @@ module dcu_set_loader (
     end
   end
 
-  // An overwrite is reported one cycle late and only if the loader is still out
-  // of reset then, because the consumers reset one edge earlier and drop the
-  // copies that they owed.
+  // An overwrite is reported two cycles late and only if the loader is still
+  // out of reset then, because the consumers reset up to two edges earlier and
+  // drop the copies that they owed.
   logic [3:0] overwrite;
+  logic [3:0] overwrite_late;
   logic [3:0] overwrite_seen;
 
   for (genvar k = 0; k < 4; k++) begin : overwrite_check
@@ -312,7 +313,10 @@ module dcu_set_loader (
                         & (capture_cycle.generation != due_generation[k][row_copied[k] ? 1 : 0]);
   end
 
-  always_ff @(posedge clk) overwrite_seen <= rst_sync_n ? overwrite : 4'd0;
+  always_ff @(posedge clk) begin
+    overwrite_late <= rst_sync_n ? overwrite : 4'd0;
+    overwrite_seen <= rst_sync_n ? overwrite_late : 4'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
