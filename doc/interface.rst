@@ -52,7 +52,7 @@ issue reads the first shot of its field, and a marker that replaces the
 previous one takes no new entry.
 
 ``shot_ready`` goes low at once when ``rst_n`` falls. It first rises at the
-fourth ``clk`` edge after ``rst_n`` rises.
+fifth ``clk`` edge after ``rst_n`` rises.
 
 ``dac_valid`` is high for one cycle per shot, in the order in which the
 shots were transferred, and has no backpressure. ``dac_data`` is loaded at
@@ -254,12 +254,12 @@ reset            minimum             reason
 ``rst_n`` low    4 ``clk`` cycles    The asynchronously reset flops clear
                  (29.2 ns)           at once. The synchronous reset reaches
                                      every flop that drives a macro pin or a
-                                     clock-gate enable through a flop that
-                                     samples the asynchronous fall. That
-                                     flop is settled by the second edge,
-                                     the state clears at the third and the
-                                     macros see inactive enables at the
-                                     fourth.
+                                     clock-gate enable through two plain
+                                     flops that sample the asynchronous
+                                     fall. It is asserted by the second
+                                     edge, the state clears at the third
+                                     and the macros see inactive enables
+                                     at the fourth.
 ``cfg_rst_n``    4 ``cfg_clk``       The front end clears at once, and its
 low              cycles (80 ns)      request falls. Four ``cfg_clk`` cycles
                                      are about eleven ``clk`` cycles, much

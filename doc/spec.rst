@@ -458,7 +458,7 @@ trunk.
 
 Each reset passes ``dcu_reset_sync``. Two flops cleared asynchronously by the
 pin give ``rst_n_async``, which asserts at once and is released at the
-second clock edge. A third flop without reset gives ``rst_n_sync``, whose
+second clock edge. Two more flops without reset give ``rst_n_sync``, whose
 assertion is synchronized as well. In the ``clk`` domain ``rst_n_async``
 clears ``shot_ready``, the evaluator, subfield and output pipelines,
 ``dac_valid``, ``dac_data``, the shot counter and the status set.
