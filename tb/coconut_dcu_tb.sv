@@ -14,6 +14,10 @@ module coconut_dcu_tb;
   localparam int PIPELINE_SHOTS = 8;        // shots read from the queue and not yet delivered
   localparam int RESET_CYCLES = 4;          // minimum reset length, cycles of the reset's own clock
   localparam int WINDOW_TAIL = 24;
+  localparam int EMPTY_QUEUE_LATENCY = 13;  // transfer into an empty queue to dac_data
+  localparam int READ_TO_OUTPUT = 10;       // queue read to dac_data
+  localparam int READY_RISE_EDGE = 5;       // first rise of shot_ready after rst_n rises
+  localparam int ONE_SHOT_FIELD_RATE = (MULTIPLIERS == 6) ? 200 : 250;
   localparam int TRANSFER_CYCLES = 44;      // reg_req rising to reg_ack falling, in clk cycles
   localparam int TRANSFER_CFG_CYCLES = 15;
   localparam int TRANSFER_DONE = 0;
@@ -80,12 +84,15 @@ module coconut_dcu_tb;
   typedef struct {
     logic [79:0] data;
     int set;
+    bit field_start;
+    set_words_t words;
     longint accept_cycle;
     bit has_expect;
     logic [107:0] expect_word;
   } expected_t;
 
   string test_name = "workload";
+  bit trace = 1'b0;
   int seed = 1;
   real clock_period = 7.30;
   realtime clk_rise_time = 0;
@@ -105,6 +112,7 @@ module coconut_dcu_tb;
   expected_t expected_queue[$];
 
   int current_set = 0;
+  set_words_t field_words = '0;
   bit marker_since_shot = 1'b1;             // a list entry waits for its first shot
   int last_field_set = 0;
   bit last_field_known = 1'b0;
@@ -115,9 +123,12 @@ module coconut_dcu_tb;
   longint delivered_total = 0;
   longint delivered_since_reset = 0;
   longint progress_cycle = 0;
+  int edges_since_release = 10;
   longint last_latency = 0;
   logic [107:0] last_dac_data = '0;
   longint output_cycle_log[$];
+  longint accept_cycle_log[$];
+  bit ready_log[$];                         // shot_ready as sampled at each edge
   longint marker_cycle_log[$];
   longint transfer_cycle_log[$];
 
@@ -153,6 +164,9 @@ module coconut_dcu_tb;
   bit compute_reset_in_transfer = 1'b0;
   bit previous_ack = 1'b0;
   int compute_reset_cfg_cycles = 0;
+  longint cfg_sample = 0;
+  longint ack_rise_sample = 0;
+  longint req_fall_sample = 0;
   bit previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
   bit register_activity_on = 1'b0;
@@ -223,7 +237,8 @@ module coconut_dcu_tb;
     expected_queue.delete();
     current_set = 0;
     marker_since_shot = 1'b1;
-    last_field_known = 1'b0;
+    last_field_set = 0;
+    last_field_known = 1'b1;
     previous_x = 0;
     previous_y = 0;
     delivered_since_reset = 0;
@@ -231,7 +246,13 @@ module coconut_dcu_tb;
     compute_reset_in_transfer = 1'b1;
   endfunction
 
-  always @(negedge rst_n) clear_compute_state();
+  always @(negedge rst_n) begin
+    clear_compute_state();
+    if (trace) $display("trace %0t cycle %0d: rst_n falls", $realtime, cycle);
+  end
+
+  always @(posedge rst_n) if (trace) $display("trace %0t cycle %0d: rst_n rises", $realtime, cycle);
+  always @(cfg_rst_n) if (trace) $display("trace %0t cycle %0d: cfg_rst_n %0d", $realtime, cycle, cfg_rst_n);
 
   // The requester shares the configuration reset.
   always @(negedge cfg_rst_n) begin
@@ -261,7 +282,7 @@ module coconut_dcu_tb;
       if (!window_settle && window_index == width_entry(item.data)) width_word = window_old;
       if (!window_settle && window_index == height_entry(item.data)) height_word = window_old;
     end
-    return shot_result(item.data, coefficient_model[item.set], width_word, height_word, settle_word);
+    return shot_result(item.data, item.words, width_word, height_word, settle_word);
   endfunction
 
   function automatic void check_output(input logic [107:0] observed);
@@ -285,6 +306,9 @@ module coconut_dcu_tb;
       if (alternative !== predicted) window_seen_new = 1'b1;
     end else if (observed === alternative) begin
       if (window_seen_new) report_error("a shot saw the old table word after an earlier shot saw the new one");
+      if (item.accept_cycle > window_ack_cycle)
+        report_error($sformatf("shot %0d transferred after reg_ack of its table write saw the old word",
+                               delivered_total));
     end else begin
       report_error($sformatf("shot %0d set %0d (%s): dac_data %s, expected %s",
                              delivered_total, item.set, describe_shot(item.data),
@@ -297,6 +321,7 @@ module coconut_dcu_tb;
     delivered_total++;
     delivered_since_reset++;
     output_cycle_log.push_back(cycle);
+    accept_cycle_log.push_back(item.accept_cycle);
     progress_cycle = cycle;
   endfunction
 
@@ -306,13 +331,19 @@ module coconut_dcu_tb;
     offer_pending = 1'b0;
     transfers_total++;
     transfer_cycle_log.push_back(cycle);
+    if (trace) $display("trace %0t cycle %0d: %s %0d", $realtime, cycle, offer.marker ? "marker" : "shot",
+                        offer.marker ? int'(offer.data[5:0]) : int'(shots_accepted));
     if (offer.marker) begin
       current_set = int'(offer.data[5:0]);
       marker_since_shot = 1'b1;
       marker_cycle_log.push_back(cycle);
     end else begin
+      // A field takes its set as written when its first shot is transferred.
+      if (marker_since_shot) field_words = coefficient_model[current_set];
       item.data = offer.data;
       item.set = current_set;
+      item.field_start = marker_since_shot;
+      item.words = field_words;
       item.accept_cycle = cycle;
       item.has_expect = offer.has_expect;
       item.expect_word = offer.expect_word;
@@ -331,6 +362,7 @@ module coconut_dcu_tb;
   // COMPUTE DOMAIN MONITOR
   always @(posedge clk) begin
     cycle++;
+    ready_log.push_back(shot_ready === 1'b1);
     if (compute_checks) begin
       if (!rst_n) begin
         if (dac_valid) report_error("dac_valid high during rst_n");
@@ -338,11 +370,26 @@ module coconut_dcu_tb;
         if (dac_data !== '0) report_error("dac_data not zero during rst_n");
         last_dac_data = dac_data;
       end else if (dac_valid === 1'b1) begin
+        if (delivered_since_reset > 0 && cycle - output_cycle_log[$] < CYCLES_PER_SHOT)
+          report_error($sformatf("two shots %0d cycles apart, at least %0d expected",
+                                 cycle - output_cycle_log[$], CYCLES_PER_SHOT));
         check_output(dac_data);
         last_dac_data = dac_data;
       end else begin
         if (dac_valid !== 1'b0) report_error("dac_valid unknown");
         if (dac_data !== last_dac_data) report_error("dac_data changed without dac_valid");
+      end
+
+      // shot_ready first rises at a fixed edge after rst_n rises
+      if (!rst_n) begin
+        edges_since_release = 0;
+      end else if (edges_since_release <= READY_RISE_EDGE) begin
+        edges_since_release++;
+        if (edges_since_release <= READY_RISE_EDGE && shot_ready)
+          report_error($sformatf("shot_ready high after edge %0d of rst_n released, first expected at edge %0d",
+                                 edges_since_release - 1, READY_RISE_EDGE));
+        if (edges_since_release == READY_RISE_EDGE + 1 && !shot_ready)
+          report_error($sformatf("shot_ready not high after edge %0d of rst_n released", READY_RISE_EDGE));
       end
 
       if (shot_valid && shot_ready === 1'b1) accept_offer();
@@ -418,9 +465,17 @@ module coconut_dcu_tb;
           report_error("reg_ack fell with reg_req high");
         if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
           report_error("reg_rdata changed while reg_ack was high");
+
+        // reg_ack falls within 4 clk and 4 cfg_clk cycles after it rose, or 2 cfg_clk cycles after reg_req falls
+        if (reg_ack && !previous_ack) ack_rise_sample = cfg_sample;
+        if (!reg_req && previous_req) req_fall_sample = cfg_sample;
+        if (reg_ack && !reg_req && rst_n && !compute_reset_in_transfer &&
+            cfg_sample > ack_rise_sample + 7 && cfg_sample > req_fall_sample + 3)
+          report_error("reg_ack still high after the time the handshake allows");
       end
     end
     compute_reset_cfg_cycles = rst_n ? 0 : compute_reset_cfg_cycles + 1;
+    cfg_sample++;
     previous_ack = reg_ack;
     previous_req = reg_req;
     previous_rdata = reg_rdata;
@@ -533,6 +588,19 @@ module coconut_dcu_tb;
     return 1'b0;
   endfunction
 
+  // A coefficient write has one outcome when no field of the set can start
+  // while it is in flight. A field in progress keeps the words it started with.
+  function automatic bit set_write_safe(input int set);
+    if (current_set == set && marker_since_shot && (offer_pending || offer_loaded || stimulus_queue.size() > 0))
+      return 1'b0;
+    if ((offer_pending || offer_loaded) && offer.marker && int'(offer.data[5:0]) == set) return 1'b0;
+    foreach (stimulus_queue[i])
+      if (stimulus_queue[i].marker && int'(stimulus_queue[i].data[5:0]) == set) return 1'b0;
+    foreach (expected_queue[i])
+      if (expected_queue[i].field_start && expected_queue[i].set == set) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit traffic_present();
     return traffic_on || offer_pending || offer_loaded || stimulus_queue.size() > 0 ||
            expected_queue.size() > 0;
@@ -599,6 +667,8 @@ module coconut_dcu_tb;
   longint request_delivered = 0;
   longint request_cycle = 0;
   longint longest_transfer = 0;
+  longint ack_cycle = 0;
+  longint window_ack_cycle = 0;
   set_words_t operation_words = '0;
   int operation_style = 0;
   int operation_distinct_first = -1;
@@ -633,6 +703,7 @@ module coconut_dcu_tb;
         end
         if (reg_ack) begin
           read_data = reg_rdata;
+          ack_cycle = cycle;
           break;
         end
         if (rst_n) waited++;
@@ -698,12 +769,14 @@ module coconut_dcu_tb;
         window_seen_new = 1'b0;
       end
     end
-    if (kind == REGISTER_COEFFICIENT && traffic_present() && set_in_use(int'(address[10:5])))
-      report_error($sformatf("bench: write to set %0d while shots use it", address[10:5]));
+    if (kind == REGISTER_COEFFICIENT && !set_write_safe(int'(address[10:5])))
+      report_error($sformatf("bench: write to set %0d while a field of it may start", address[10:5]));
     model_store(address, data);
     new_image = model_read(address);
 
+    window_ack_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     port_transfer(OPERATION_FULL, 1'b1, address, data, first, outcome);
+    if (outcome == TRANSFER_DONE) window_ack_cycle = ack_cycle;
 
     // a write cut by cfg_rst_n leaves the old or the new word
     if (outcome == TRANSFER_CUT) begin
@@ -998,6 +1071,45 @@ module coconut_dcu_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // QUEUE OCCUPANCY
+  // From the transfer and dac_valid edges of shots that found the queue empty
+  // before the first and left it empty after the last. A shot counts from the
+  // edge after its transfer to its queue read, 10 cycles before its dac_valid edge.
+  function automatic int check_queue_occupancy(input int first, input int last);
+    int change [longint];
+    longint start;
+    longint read_edge;
+    int occupancy;
+    int highest;
+    int bad;
+    highest = 0;
+    bad = 0;
+    start = accept_cycle_log[first];
+    for (int index = first; index <= last; index++) begin
+      read_edge = output_cycle_log[index] - 1 - READ_TO_OUTPUT;
+      if (read_edge < accept_cycle_log[index] + 2)
+        report_error($sformatf("shot %0d read at edge %0d, transferred at %0d", index, read_edge,
+                               accept_cycle_log[index]));
+      change[accept_cycle_log[index] + 1] = change.exists(accept_cycle_log[index] + 1) ?
+                                            change[accept_cycle_log[index] + 1] + 1 : 1;
+      change[read_edge] = change.exists(read_edge) ? change[read_edge] - 1 : -1;
+    end
+    occupancy = 0;
+    for (longint edge_index = start; edge_index <= output_cycle_log[last]; edge_index++) begin
+      if (change.exists(edge_index)) occupancy += change[edge_index];
+      if (occupancy > highest) highest = occupancy;
+      if (occupancy > QUEUE_DEPTH && bad < 3) begin
+        report_error($sformatf("%0d shots in the queue after edge %0d", occupancy, edge_index));
+        bad++;
+      end
+      if (occupancy == QUEUE_DEPTH && ready_log[edge_index + 1] && bad < 3) begin
+        report_error($sformatf("shot_ready high after edge %0d with the queue full", edge_index));
+        bad++;
+      end
+    end
+    return highest;
+  endfunction
+
   // FIGURES
   function automatic int rate_over(input int first, input int last);
     longint cycles;
@@ -1044,6 +1156,20 @@ module coconut_dcu_tb;
       repeat (20) @(posedge clk);
     end
     $display("FIGURE input_to_output_cycles %0d", latency);
+    if (latency != EMPTY_QUEUE_LATENCY)
+      report_error($sformatf("a shot into the empty queue took %0d cycles, %0d expected", latency,
+                             EMPTY_QUEUE_LATENCY));
+
+    // a field's first shot right behind its marker, into an empty marker list
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      push_marker(repeat_index, 0);
+      push_random_shot(0);
+      wait_idle();
+      if (last_latency != EMPTY_QUEUE_LATENCY + 1)
+        report_error($sformatf("a shot behind its marker took %0d cycles, %0d expected", last_latency,
+                               EMPTY_QUEUE_LATENCY + 1));
+      repeat (20) @(posedge clk);
+    end
 
     // sustained shots in long fields
     first = int'(delivered_total);
@@ -1126,6 +1252,7 @@ module coconut_dcu_tb;
   endtask
 
   task automatic test_fields();
+    int rate;
     int first;
     int set;
     int idle;
@@ -1151,7 +1278,11 @@ module coconut_dcu_tb;
       push_random_shot(0);
     end
     wait_idle();
-    $display("FIGURE field1_shots_per_kcycle %0d", rate_over(first + 10, int'(delivered_total) - 10));
+    rate = rate_over(first + 10, int'(delivered_total) - 10);
+    $display("FIGURE field1_shots_per_kcycle %0d", rate);
+    if (rate < ONE_SHOT_FIELD_RATE)
+      report_error($sformatf("one-shot fields run at %0d shots per kcycle, %0d expected", rate,
+                             ONE_SHOT_FIELD_RATE));
 
     // consecutive and trailing markers with the queue empty
     for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
@@ -1245,7 +1376,7 @@ module coconut_dcu_tb;
   task automatic rewrite_set(input int set);
     set_words_t words;
     traffic_sets[set] = 1'b0;
-    while (set_in_use(set)) @(posedge clk);
+    while (!set_write_safe(set)) @(posedge clk);
     load_random_set(set, random_range(0, 1), -1);
     for (int row = 0; row < 4; row++) begin
       register_write(coefficient_address(set, row, 7), 32'(random64()));
@@ -1255,6 +1386,8 @@ module coconut_dcu_tb;
   endtask
 
   task automatic test_regs();
+    int first;
+    int last;
     logic [11:0] unmapped [$];
     logic [11:0] address;
     logic [31:0] data;
@@ -1298,12 +1431,70 @@ module coconut_dcu_tb;
       endcase
     end
 
-    // sets rewritten out of use, then used
+    // sets rewritten while no field of them can start, then used
     for (int set = 8; set < 12; set++) rewrite_set(set);
     traffic_sets = 64'hF00;
     for (int set = 1; set < 4; set++) rewrite_set(set);
     traffic_sets = 64'hF0E;
     repeat (2000) @(posedge clk);
+
+    // issue slots: only shaping and settling accesses take one
+    traffic_field_min = 200;
+    traffic_field_max = 400;
+    traffic_gap_percent = 0;
+    repeat (800) @(posedge clk);
+    first = int'(delivered_total);
+    for (int operation = 0; operation < 6; operation++) begin
+      register_check(12'h000);
+      register_check(12'h001);
+      register_check(12'h002);
+      register_check(coefficient_address(random_range(0, 11), random_range(0, 3), random_range(0, 7)));
+      register_write(coefficient_address(12, random_range(0, 3), random_range(0, 5)), 32'(random64()));
+    end
+    repeat (40) @(posedge clk);
+    last = int'(delivered_total) - 1;
+    check_spacing(first, last, "register accesses that take no issue slot");
+    first = int'(delivered_total);
+    for (int operation = 0; operation < 8; operation++) register_check(12'h100 + 12'(random_range(0, 511)));
+    repeat (40) @(posedge clk);
+    last = int'(delivered_total) - 1;
+    if (output_cycle_log[last] - output_cycle_log[first] != (last - first + 8) * CYCLES_PER_SHOT)
+      report_error($sformatf("8 table reads cost %0d cycles, 8 issue slots of %0d cycles expected",
+                             output_cycle_log[last] - output_cycle_log[first] - (last - first) * CYCLES_PER_SHOT,
+                             CYCLES_PER_SHOT));
+    traffic_field_min = 3;
+    traffic_field_max = 20;
+    traffic_gap_percent = 30;
+
+    // a write to the set of the list head reaches its field
+    traffic_on = 1'b0;
+    wait_idle();
+    load_random_set(13, 0, -1);
+    push_marker(13, 0);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    load_random_set(13, 1, -1);
+    repeat (5) push_random_shot(0);
+    wait_idle();
+    push_marker(1, 0);
+    repeat (300) push_random_shot(0);
+    push_marker(13, 0);
+    while (stimulus_queue.size() > 0 || offer_pending || offer_loaded) @(posedge clk);
+    load_random_set(13, 0, -1);
+    repeat (5) push_random_shot(0);
+    wait_idle();
+
+    // a field in progress keeps its words, later fields of the set take the new ones
+    load_random_set(14, 0, -1);
+    push_marker(14, 0);
+    first = int'(shots_accepted) + stimulus_shots();
+    repeat (400) push_random_shot(0);
+    while (delivered_total <= first) @(posedge clk);
+    load_random_set(14, 1, -1);
+    push_marker(14, 0);
+    repeat (20) push_random_shot(0);
+    wait_idle();
+    traffic_on = 1'b1;
 
     // unmapped and reserved writes leave everything else alone
     foreach (unmapped[i]) register_write(unmapped[i], 32'(random64()));
@@ -1341,21 +1532,22 @@ module coconut_dcu_tb;
     initialize_tables();
     load_random_sets(0, 6);
 
-    // fill to full
+    // fill to full, with table reads taking issue slots so that reads pause
+    first_shot = int'(delivered_total);
     push_marker(1, 0);
-    repeat (900) push_random_shot(0);
+    repeat (1200) push_random_shot(0);
     repeat (700) @(posedge clk);
-    highest = 0;
     for (int read_index = 0; read_index < 16; read_index++) begin
       register_read_complete(12'h001, status);
       if (status[8:0] > QUEUE_DEPTH) report_error($sformatf("queue occupancy %0d", status[8:0]));
-      if (int'(status[8:0]) > highest) highest = int'(status[8:0]);
+      register_check(12'h100 + 12'(random_range(0, 511)));
     end
-    // The status counts written entries, and the last accepted shot may still be in the input register.
-    if (highest < QUEUE_DEPTH - 1)
+    wait_idle();
+    highest = check_queue_occupancy(first_shot, int'(delivered_total) - 1);
+    $display("FIGURE queue_highest_occupancy %0d", highest);
+    if (highest != QUEUE_DEPTH)
       report_error($sformatf("the queue filled to %0d shots under a full input rate, %0d expected",
                              highest, QUEUE_DEPTH));
-    wait_idle();
     check_status_idle();
 
     // single shots into the empty queue
@@ -1452,6 +1644,16 @@ module coconut_dcu_tb;
       register_check(12'h200 + 12'(random_range(0, 255)));
       repeat (random_range(50, 300)) @(posedge clk);
     end
+
+    // minimum reset among short fields, with the set loader busy
+    traffic_field_min = 1;
+    traffic_field_max = 2;
+    for (int repeat_index = 0; repeat_index < 40; repeat_index++) begin
+      repeat (random_range(30, 120)) @(negedge clk);
+      pulse_compute_reset(RESET_CYCLES);
+    end
+    traffic_field_min = 2;
+    traffic_field_max = 12;
     traffic_on = 1'b0;
     wait_idle();
     check_status_idle();
@@ -1966,9 +2168,11 @@ module coconut_dcu_tb;
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clock_period));
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    ready_log.push_back(1'b0);
     foreach (coefficient_loaded[i]) coefficient_loaded[i] = 1'b0;
     foreach (shaping_model[i]) shaping_model[i] = '0;
     foreach (settle_model[i]) settle_model[i] = '0;
