@@ -182,7 +182,7 @@ module coconut_dcu
     .EVAL_MULTIPLIERS (EVAL_MULTIPLIERS)
   ) evaluator (
     .clk             (clk),
-    .rst_n           (rst_n_async),
+    .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
     .read_record     (read_record),
     .issue_start     (issue_start),
@@ -208,7 +208,7 @@ module coconut_dcu
 
   dcu_subfield subfield (
     .clk             (clk),
-    .rst_n           (rst_n_async),
+    .rst_n           (rst_n_sync),
     .scan_en         (scan_en),
     .read_record     (read_record),
     .issue_start     (issue_start),

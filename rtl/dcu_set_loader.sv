@@ -301,8 +301,8 @@ module dcu_set_loader (
   end
 
   // An overwrite is reported two cycles late and only if the loader is still
-  // out of reset then, because the consumers reset up to two edges earlier and
-  // drop the copies that they owed.
+  // out of reset then, because a reset drops the copies that the consumers
+  // owed.
   logic [3:0] overwrite;
   logic [3:0] overwrite_late;
   logic [3:0] overwrite_seen;
