@@ -255,9 +255,17 @@ module coconut_dcu_tb;
   always @(cfg_rst_n) if (trace) $display("trace %0t cycle %0d: cfg_rst_n %0d", $realtime, cycle, cfg_rst_n);
 
   // The requester shares the configuration reset.
+  bit reset_drives_zero = 1'b0;
+
   always @(negedge cfg_rst_n) begin
     reg_req = 1'b0;
-    scramble_request();
+    if (reset_drives_zero) begin
+      reg_write = 1'b0;
+      reg_addr = '0;
+      reg_wdata = '0;
+    end else begin
+      scramble_request();
+    end
   end
 
   // Outside a request, and once reg_ack has risen, the block must not look at these.
@@ -440,6 +448,13 @@ module coconut_dcu_tb;
       shot_marker = random64() >= 64'h8000_0000_0000_0000;
       shot_data = {random64(), random64()};
     end
+  end
+
+  // SCAN INPUTS
+  // Functional operation holds test_mode, scan_en and scan_in at 0 throughout.
+  always @(posedge clk or posedge cfg_clk) begin
+    if (test_mode !== 1'b0 || scan_en !== 1'b0 || scan_in !== '0)
+      report_error($sformatf("test_mode %b, scan_en %b, scan_in %b: not held at 0", test_mode, scan_en, scan_in));
   end
 
   // REGISTERED OUTPUTS
@@ -1753,6 +1768,20 @@ module coconut_dcu_tb;
     register_check(coefficient_address(6, 0, 0));
   endtask
 
+  task automatic cut_write_at_phase(input logic [11:0] address, input real delay_ns);
+    requests_before = request_count;
+    fork
+      register_write(address, 32'(random64()));
+      begin
+        wait (request_count > requests_before);
+        #(delay_ns);
+        pulse_cfg_reset_now(RESET_CYCLES);
+      end
+    join
+    register_check(12'h000);
+    register_check(address + 12'd1);
+  endtask
+
   task automatic test_reset_cfg();
     logic [11:0] address;
     logic [31:0] data;
@@ -1810,6 +1839,19 @@ module coconut_dcu_tb;
     end
     for (int offset = 0; offset < TRANSFER_CYCLES; offset++)
       cut_write_by_cfg_reset(coefficient_address(6 + offset % 3, random_range(0, 3), random_range(1, 4)), offset);
+
+    // cfg_rst_n at each phase of a write's crossing, with the requester
+    // driving zero or junk address and data from the reset edge on
+    for (int step = 0; step < 96; step++) begin
+      case (step % 3)
+        0: address = 12'h100 + 12'(random_range(1, 254));
+        1: address = 12'h200 + 12'(random_range(1, 254));
+        default: address = coefficient_address(6 + step % 3, random_range(0, 3), random_range(1, 4));
+      endcase
+      reset_drives_zero = step[1];
+      cut_write_at_phase(address, 1.25 * step);
+    end
+    reset_drives_zero = 1'b0;
 
     // a transfer cut by cfg_rst_n must not reach any other word
     for (int index = 0; index < 512; index++) register_check(12'h100 + 12'(index));
@@ -1973,6 +2015,26 @@ module coconut_dcu_tb;
     end
   endtask
 
+  // With Y = 1, c30 = 1 and c21 = 2^16 - X, level 1's c lands exactly on its
+  // rounding tie, or one below it. c11 and c01 put b2 and p on ties that c
+  // decides, so a c one off its rounded value changes dac_data.
+  function automatic set_words_t rounding_chain_set(input longint x, input bit below);
+    set_words_t words;
+    longint carried;
+    carried = below ? 0 : x;
+    words = '0;
+    for (int axis = 0; axis < 2; axis++) begin
+      words[axis][2] = 18'(65536 - longint'(below) - carried);
+      words[axis][5] = 18'(65536 - longint'(below) - x);
+      words[axis][6] = 18'd1;
+      words[3][3 * axis] = 18'(131072 - longint'(below) - carried);
+      words[3][3 * axis + 2] = 18'd1;
+    end
+    words[2][0] = 18'd65536;
+    words[2][3] = 18'd65536;
+    return words;
+  endfunction
+
   task automatic test_extremes();
     set_words_t words;
     logic [31:0] patterns [11];
@@ -1981,6 +2043,8 @@ module coconut_dcu_tb;
     int width;
     int height;
     longint y;
+    longint chain_x [8];
+    logic [107:0] result;
     cycle_limit = 120000;
     patterns = '{32'h7FFF_FFFF, 32'h8000_0000, 32'h0000_FFFF, 32'h8000_FFFF, 32'h7FFF_0000,
                  32'h0000_FFF0, 32'h0001_FFF0, 32'h0000_FFF8, 32'hFFF7_0000, 32'hFFF6_0000,
@@ -2025,6 +2089,10 @@ module coconut_dcu_tb;
     words[2][1] = 18'd8192;
     words[2][2] = 18'h3E000;
     load_set(11, words);
+    for (int index = 0; index < 8; index++) begin
+      chain_x[index] = 4 * longint'(random_range(1, 32767)) + index % 4;
+      load_set(12 + index, rounding_chain_set(chain_x[index], index >= 4));
+    end
 
     // corners with v alternating in sign at the full rate
     push_marker(0, 0);
@@ -2047,6 +2115,16 @@ module coconut_dcu_tb;
                             (index % 2) ? 65536 : -65536, sub_values[random_range(0, 6)],
                             sub_values[random_range(0, 6)], random_range(0, 1023), random_range(0, 1023)), 0);
       end
+    end
+
+    // level 1 c on its tie, carried through levels 2 and 3
+    for (int index = 0; index < 8; index++) begin
+      result = shot_result(make_shot(chain_x[index], 1, 0, 0, 0, 0), coefficient_model[12 + index], '0, '0, '0);
+      if ($signed(result[107:88]) != 4 * chain_x[index] + (index < 4) || $signed(result[87:68]) != 4 + (index < 4))
+        report_error($sformatf("bench: rounding chain for X %0d is off its ties", chain_x[index]));
+      push_marker(12 + index, 0);
+      repeat (4) push_shot(make_shot(chain_x[index], 1, random_range(-2048, 2047), random_range(-2048, 2047),
+                                     random_range(0, 1023), random_range(0, 1023)), 0);
     end
 
     // settling steps at the bin edges, back to back
@@ -2179,6 +2257,7 @@ module coconut_dcu_tb;
     foreach (coefficient_model[i]) coefficient_model[i] = '0;
     $display("test %s, seed %0d, clk period %0.3f ns, %0d multipliers", test_name, seed, clock_period,
              MULTIPLIERS);
+    $display("test_mode, scan_en and scan_in held at 0, checked at every edge of clk and cfg_clk");
     fork
       run_compute_clock();
       run_cfg_clock();
