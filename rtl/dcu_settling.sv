@@ -32,12 +32,17 @@ module dcu_settling (
   end
 
   // STEP
+  // The magnitudes are registered at edge 2 and their maximum is taken in
+  // the cycle of the log bin, for timing. Both differences are formed at
+  // once, so that each magnitude is a select.
   logic signed [17:0] x;
   logic signed [17:0] y;
   logic signed [17:0] previous_x;
   logic signed [17:0] previous_y;
   logic signed [18:0] x_difference;
   logic signed [18:0] y_difference;
+  logic signed [18:0] x_reverse;
+  logic signed [18:0] y_reverse;
   logic        [17:0] x_step;
   logic        [17:0] y_step;
   logic        [17:0] step;
@@ -46,8 +51,8 @@ module dcu_settling (
   assign y = read_position[17:0];
   assign x_difference = 19'(x) - 19'(previous_x);
   assign y_difference = 19'(y) - 19'(previous_y);
-  assign x_step = x_difference[18] ? 18'(-x_difference) : x_difference[17:0];
-  assign y_step = y_difference[18] ? 18'(-y_difference) : y_difference[17:0];
+  assign x_reverse = 19'(previous_x) - 19'(x);
+  assign y_reverse = 19'(previous_y) - 19'(y);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -61,9 +66,12 @@ module dcu_settling (
 
   always_ff @(posedge clk) begin
     if (issue_start) begin
-      step <= (x_step > y_step) ? x_step : y_step;
+      x_step <= x_difference[18] ? x_reverse[17:0] : x_difference[17:0];
+      y_step <= y_difference[18] ? y_reverse[17:0] : y_difference[17:0];
     end
   end
+
+  assign step = (x_step > y_step) ? x_step : y_step;
 
   // LOG BIN
   // Steps below 64 map one to one. Above, each octave from bit 6 to bit 17
