@@ -51,9 +51,14 @@ module dcu_set_loader (
   logic [1:0] row_next;
 
   logic       write_hit;                  // a register write went to the set being loaded
+  logic       head_differs;               // last cycle's head set differs from load_set
 
+  // The head set comes from the marker list across the die, so its compare
+  // with load_set is registered. While a load is owned the head set changes
+  // only where list_head_replaced is high, so the head of one cycle earlier
+  // gives the same restart.
   assign restart = load_owned & ~issue_pop & list_head_valid
-                 & (list_head_replaced | (list_head_set != load_set) | write_hit);
+                 & (list_head_replaced | head_differs | write_hit);
   assign start = list_head_valid & ~issue_pop & (~load_owned | restart)
                & (~load_busy | (load_row == 2'd3) | restart);
   assign load_next = start | (load_busy & (load_row != 2'd3) & ~restart);
@@ -66,10 +71,12 @@ module dcu_set_loader (
       load_owned <= 1'b0;
       load_set <= 6'd0;
       load_generation <= 4'd0;
+      head_differs <= 1'b0;
     end else begin
       load_busy <= load_next;
       load_row <= row_next;
       load_owned <= start | (load_owned & ~issue_pop);
+      head_differs <= ~start & (list_head_set != load_set);
       if (start) begin
         load_set <= list_head_set;
         load_generation <= load_generation + 4'd1;
@@ -322,6 +329,10 @@ module dcu_set_loader (
     if (rst_sync_n) begin
       if (issue_pop) begin
         assert (set_ready) else $error("tagged shot read while the shadow was not ready");
+      end
+      if (load_owned && !issue_pop && list_head_valid && !list_head_replaced) begin
+        assert (head_differs == (list_head_set != load_set))
+          else $error("head set changed without a replace while its load was owned");
       end
       for (int k = 0; k < 4; k++) begin
         if (row_copied[k]) begin
