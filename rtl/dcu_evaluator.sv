@@ -167,6 +167,8 @@ module dcu_evaluator #(
     end
 
     // LEVEL 1
+    // The stage works in cycles 2 (X) and 3 (Y) only, so c selects on
+    // shot[2] and a and b on shot[3], which halves the load of each flag.
     logic [125:0] level1;
     logic [35:0]  a_sum;
     logic [35:0]  b_sum;
@@ -175,7 +177,8 @@ module dcu_evaluator #(
     logic [18:0]  b;
     logic [19:0]  c;
 
-    assign level1 = shot[3] ? level1_y : level1_x;
+    assign level1[71:0] = shot[3] ? level1_y[71:0] : level1_x[71:0];
+    assign level1[125:72] = shot[2] ? level1_x[125:72] : level1_y[125:72];
 
     dcu_multiply_add #(
       .PRODUCTS       (1),

@@ -19,8 +19,8 @@ package dcu_pkg;
     return eval_y_edge(multipliers) + 1;
   endfunction
 
-  localparam int SUB_X_EDGE = 5;
-  localparam int SUB_Y_EDGE = 6;
+  localparam int SUB_X_EDGE = 6;
+  localparam int SUB_Y_EDGE = 7;
   localparam int WIDTH_EDGE = 7;
   localparam int HEIGHT_EDGE = 8;
   localparam int SETTLE_EDGE = 6;

@@ -27,7 +27,7 @@ module dcu_subfield (
   endfunction
 
   // SHOT TIMING
-  logic [5:1] shot;
+  logic [6:1] shot;
   logic [3:1] first;
   logic [5:0] shot_set [1:3];
 
@@ -37,10 +37,10 @@ module dcu_subfield (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shot[5:2] <= '0;
+      shot[6:2] <= '0;
       first[3:2] <= '0;
     end else begin
-      shot[5:2] <= shot[4:1];
+      shot[6:2] <= shot[5:1];
       first[3:2] <= first[2:1];
     end
   end
@@ -123,7 +123,8 @@ module dcu_subfield (
     .MULTIPLICAND_A (18),
     .MULTIPLICAND_B (18),
     .ADDEND_SHIFT   (14),
-    .WIDTH          (33)
+    .WIDTH          (33),
+    .CUT            (3)
   ) u_matrix (
     .clk            (stage_clk),
     .neg_a          (x_operand.neg),
@@ -140,13 +141,27 @@ module dcu_subfield (
     .sum            (sum)
   );
 
-  // RESULTS
-  logic [1:0] result_clk;
+  // SATURATION STAGE
+  // The sum is registered before saturation, for timing, so that X loads at
+  // edge 6 and Y at edge 7.
+  logic [18:0] rounded;
+  logic        rounded_clk;
+  logic [1:0]  result_clk;
 
+  dcu_clock_gate u_rounded_gate (
+    .clk       (clk),
+    .enable    (shot[4] | shot[5]),
+    .scan_en   (scan_en),
+    .gated_clk (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) rounded <= sum[32:14];
+
+  // RESULTS
   for (genvar n = 0; n < 2; n++) begin : result_gate
     dcu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (shot[n+4]),
+      .enable    (shot[n+5]),
       .scan_en   (scan_en),
       .gated_clk (result_clk[n])
     );
@@ -154,12 +169,12 @@ module dcu_subfield (
 
   always_ff @(posedge result_clk[0] or negedge rst_n) begin
     if (!rst_n) sub_x <= '0;
-    else sub_x <= saturate(sum[32:14]);
+    else sub_x <= saturate(rounded);
   end
 
   always_ff @(posedge result_clk[1] or negedge rst_n) begin
     if (!rst_n) sub_y <= '0;
-    else sub_y <= saturate(sum[32:14]);
+    else sub_y <= saturate(rounded);
   end
 
   // COPY CHECKS
