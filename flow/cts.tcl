@@ -14,11 +14,13 @@ read_sdc $::env(SDC_FUNC)
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks and the trunk is buffered every 100 um.
+# at most 8 sinks and the trunk is buffered every 100 um. The tree's wires
+# keep the default rule: with the doubled spacing of the builder's rule, global
+# routing corrupted the usage of a gcell at the clock pin (GRT-0228).
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement

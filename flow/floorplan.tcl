@@ -135,6 +135,27 @@ foreach name [list $queue0 $queue1 $queue2 $shaping $settling $coefficient0 $coe
 # No rows under a macro or its halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# PASSAGE KEEP-OUTS
+# Vertical layers cannot cross a macro, so every net between the front
+# channel and the middle band rises through the gaps of the second row. Soft
+# blockages keep global placement out of those gaps, so that their tracks
+# stay free for the crossing nets; repair may still put buffers there.
+proc keep_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+set row_top [expr {$second_row + $queue_height}]
+set shaping_box [[$block findInst $shaping] getBBox]
+set settling_box [[$block findInst $settling] getBBox]
+set queue2_box [[$block findInst $queue2] getBBox]
+keep_out [expr {[$queue2_box xMax] / double($dbu)}] $second_row [expr {[$shaping_box xMin] / double($dbu)}] $row_top
+keep_out [expr {[$shaping_box xMax] / double($dbu)}] $second_row [expr {[$settling_box xMin] / double($dbu)}] $row_top
+keep_out [expr {[$settling_box xMax] / double($dbu)}] $second_row $core_right $row_top
+
 # PINS
 proc ports_matching {patterns} {
   set names {}

@@ -1,10 +1,12 @@
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+congestion = sys.argv[3] if len(sys.argv) > 3 else None
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
 macros = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
@@ -22,13 +24,35 @@ config.lef_files = [kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef",
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.produce_routing = True
-config.produce_special_routing = True
+# The supply grid would hide the congestion markers.
+config.produce_special_routing = congestion is None
 config.produce_pins = True
 
-# PICTURE
 view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
+
+# CONGESTION MARKERS
+# Each overflowing gcell of the global router's report is drawn in red.
+if congestion:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    markers = layout.layer(10000, 0)
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(congestion) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                x0, y0, x1, y1 = (float(value) for value in found.groups())
+                top.shapes(markers).insert(db.DBox(x0, y0, x1, y1))
+    properties = lay.LayerPropertiesNode()
+    properties.source = "10000/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), properties)
+
+# PICTURE
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

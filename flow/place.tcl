@@ -24,6 +24,14 @@ foreach line [split $sdc_messages "\n"] {
 # Timing-driven placement is left off: with scan flops it stalls on this kit.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant value, whose net then spans
+# the die; each group of loads gets a tie cell of its own beside it.
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie]] 0] library]]
+  repair_tie_fanout -separation 2 $library/$tie
+}
+
 # HIGH-FANOUT REGISTERS BEFORE REPAIR
 set fanout_drivers [register_fanouts 24]
 
@@ -34,9 +42,13 @@ source $flow_dir/stitch.tcl
 # The kit's slew limit of 2.5 ns lets repair leave a small buffer on a long
 # wire, which cost over a nanosecond on the read record, so the flow repairs
 # to a tighter limit of its own.
+# Repair leaves a net under case analysis alone, so scan_en is freed while
+# its 3,400 scan flops and clock gates get their buffer tree.
 estimate_parasitics -placement
 set_max_transition 0.6 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement

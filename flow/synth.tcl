@@ -37,9 +37,11 @@ hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
 # Adders carry-lookahead in Kogge-Stone form, as the stock flow maps them.
+# State machines keep the encoding of the RTL, so that every register of the
+# netlist has its RTL name for equivalence checking.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $top -extra-map $adder_map -run :fine
-synth -top $top -extra-map $adder_map -run fine:check
+synth -flatten -nofsm -top $top -extra-map $adder_map -run :fine
+synth -nofsm -top $top -extra-map $adder_map -run fine:check
 
 # REGISTER NAMES
 # Flops are named after the wires that they drive before mapping, so that
