@@ -68,7 +68,8 @@
       "+test=reset_cfg +seed=7",
       "+test=reset_both +seed=8",
       "+test=extremes +seed=9",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=reset_cfg +seed=17 +slow_clk_ns=16"
     ]
   },
   "spec": "doc/spec.rst",

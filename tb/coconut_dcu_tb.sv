@@ -2249,6 +2249,9 @@ module coconut_dcu_tb;
     trace = $test$plusargs("trace");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clock_period));
+    // A slower compute clock is legal, and it widens the window in which the
+    // register port's held data must stay put while the compute side copies it.
+    void'($value$plusargs("slow_clk_ns=%f", clock_period));
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     ready_log.push_back(1'b0);
     foreach (coefficient_loaded[i]) coefficient_loaded[i] = 1'b0;
