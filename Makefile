@@ -107,3 +107,25 @@ cell-counts:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow through placement with its own checks, and
+# the constraints held to the specification's limits on the placed database.
+SIGNOFF_CONFIG := signoff/coconut_dcu.toml
+CI_DIR := build/ci
+
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	bash tb/run_variants.sh $(CI_DIR)/variants
+	python3 model/dcu_model.py --self-test
+
+ci-flow: $(BUILD_DIR)/place.odb
+	PLACED_ODB=$(BUILD_DIR)/place.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS=flow/kit.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(BUILD_DIR)/synth.v
+	bash scripts/sim_four_state.sh $(BUILD_DIR)/synth.v $(CI_DIR)/four_state
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out $(CI_DIR)/early
