@@ -16,6 +16,60 @@ sdc = ["constraints/coconut_dcu_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/coconut_dcu_scan_shift.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports have no budget in the specification. In shift the neighbouring
+# test logic has a quarter of the 40 ns period, and in functional mode the
+# chains carry no data but keep the same bound.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+# Functional ports keep their functional budgets while shifting.
+[[timing.port]]
+name = "shot_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.65]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Loads: the shot generator beside the west edge, the DAC interfaces across
+# the die on the east edge, the register master on the north edge.
+[[timing.port]]
+name = "shot_*"
+load_ff = 10
+
+[[timing.port]]
+name = "dac_*"
+load_ff = 60
+
+[[timing.port]]
+name = "reg_*"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
