@@ -277,6 +277,22 @@ for gate in gates:
 gate_flops = {f for f in gate_flops if module["cells"][f]["type"] not in MACROS}
 bad += offenders(gate_flops - macro_flops)
 
+# STATE BEHIND THE MACRO INPUT FLOPS
+# An asynchronous clear one flop back still reaches the macro input flops inside
+# their setup window when the reset falls just before an edge.
+data_bits = []
+for flop in sorted(macro_flops | gate_flops):
+    cell = module["cells"][flop]
+    clears = library[cell["type"]]["clear"]
+    clocks = library[cell["type"]]["clock"]
+    for pin, direction in cell["port_directions"].items():
+        if direction == "input" and pin not in clears and pin not in clocks:
+            data_bits.extend(cell["connections"][pin])
+state_flops, _ = start_points(data_bits)
+state_flops = {f for f in state_flops if module["cells"][f]["type"] not in MACROS}
+bad += offenders(state_flops - macro_flops - gate_flops)
+print(f"{len(state_flops)} flops feed the data inputs of those flops")
+
 # RESULT
 for line in bad:
     print(f"asynchronous reset or set: {line}")
