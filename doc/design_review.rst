@@ -69,7 +69,9 @@ covers it. A second reading of the plan added R-1 and R-2.
        where 5.3 to 5.6 ns of clock-to-output leaves about 1 ns for 4 to
        5 ns of logic.
      - serious
-     - Step registered at edge 2 from the capture flops, log bin at edge 3.
+     - The magnitudes of the X and Y steps are registered at edge 2 from
+       the capture flops, and their maximum is taken with the log bin at
+       edge 3.
      - Placed timing shows no logic between a macro output and its capture
        flop; ``extremes``: known steps between back-to-back shots
    * - DR-7
@@ -120,8 +122,9 @@ covers it. A second reading of the plan added R-1 and R-2.
      - State in the compute domain that feeds macro-input flops or their
        clock-gate enables takes a synchronous reset, whose assertion is
        synchronized as well as its release.
-     - ``reset_clk``: ``rst_n`` during table writes; the netlist query in
-       CI
+     - ``reset_clk``: ``rst_n`` swept over table and coefficient writes; the
+       netlist query in CI, which also holds the flops one stage behind the
+       macro input flops to a synchronous reset
    * - R-2
      - Write A is acknowledged with ``reg_req`` still high and ``rst_n``
        pulses. The compute side repeats A, the requester starts B, and the
