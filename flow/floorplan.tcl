@@ -101,8 +101,11 @@ lassign [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] coefficient0 coefficient1
 lassign [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist] shaping
 lassign [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist] settling
 
+# Macros side by side in a row stand 2 um apart, with no rows between them:
+# at 56% the core is little wider than the coefficient row, and every other
+# micron goes to the passages east of the rows.
 set halo 10.0
-set macro_gap [expr {2 * $halo}]
+set macro_gap 2.0
 set queue_width 702.83
 set queue_height 136.97
 set coefficient_width 784.48
@@ -116,7 +119,7 @@ place $queue1 [expr {$core_left + $queue_width + $macro_gap}] $core_bottom MX
 # The second row faces down into the front channel. The record rises to the
 # evaluator through the gap between queue macro 2 and the shaping table.
 set channel 150.0
-set record_gap 220.0
+set record_gap 201.0
 set second_row [expr {$core_bottom + $queue_height + $channel}]
 place $queue2 $core_left $second_row R0
 set shaping_left [expr {$core_left + $queue_width + $record_gap}]

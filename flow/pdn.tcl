@@ -43,4 +43,36 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# TopMetal1 shapes of the grid keep the kit's 1.64 um spacing (TM1.b).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shapes {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set closest 1e9
+foreach a $shapes {
+  foreach b $shapes {
+    if {[lindex $a 0] eq [lindex $b 0]} {
+      continue
+    }
+    lassign $a - ax0 ay0 ax1 ay1
+    lassign $b - bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+    set closest [expr {min($closest, max($dx, $dy))}]
+  }
+}
+puts [format "TopMetal1: %d shapes, closest VDD to VSS %.2f um" [llength $shapes] [expr {$closest / double($dbu)}]]
+if {$closest < 1.64 * $dbu} {
+  puts "ERROR: TopMetal1 supply shapes closer than 1.64 um"
+  exit 1
+}
+
 write_db $build_dir/pdn.odb

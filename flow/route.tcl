@@ -17,7 +17,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+# FastRoute left 11,120 overflows where nets from the front channel meet the
+# second macro row, routing them straight over the macros instead of around
+# through its gaps; the CUGR maze stage finds those detours.
+global_route -use_cugr -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
