@@ -2,10 +2,14 @@ include = "signoff/coconut_dcu.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow/m9"
+stage = "final"
+
 [files]
-synth = "build/flow/m9/synth.v"
-odb = "build/flow/m9/final.odb"
-gds = "build/flow/m9/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
@@ -89,3 +93,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_port.port_request", "reg_bank.bank_ack"]
+reason = "four-phase request into clk and acknowledge back into cfg_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port.port_write", "reg_port.port_addr", "reg_port.port_wdata"]
+to = ["reg_bank.command_write", "reg_bank.command_addr", "reg_bank.command_wdata"]
+reason = "held by the front end for the whole request and copied when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_bank.bank_rdata"]
+to = ["reg_port.reg_rdata"]
+reason = "held by the compute side from before its acknowledge until the request falls, taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["compute_reset.first_stage", "compute_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["config_reset.first_stage", "config_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer"
