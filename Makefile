@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts repair route cell-counts clean-flow
+.PHONY: FORCE synth floorplan pdn place cts repair route pictures cell-counts clean-flow
 
 # FLOW STAGES
 synth: $(BUILD_DIR)/synth.v
@@ -98,6 +98,18 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
 	@cat $(BUILD_DIR)/route.summary.txt
+
+# Layout pictures of the placed design, and of the global router's overflows
+pictures: $(BUILD_DIR)/place.png $(BUILD_DIR)/route_congestion.png
+
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb
+	DB=$< DEF=$@ $(OPENROAD) flow/write_def.tcl > $@.log 2>&1
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< $@
+
+$(BUILD_DIR)/route_congestion.png: $(BUILD_DIR)/route.def $(BUILD_DIR)/route.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< $@ $(BUILD_DIR)/route_congestion.rpt
 
 # Synthesis at both multiplier counts, for the area decision
 cell-counts:

@@ -12,6 +12,22 @@ set report_prefix $build_dir/cts
 file delete $report_prefix.summary.txt
 read_sdc $::env(SDC_FUNC)
 
+# MACRO CLOCKS
+# The SRAM read data has about 1 ns after the macro's clock-to-output, and the
+# macro inputs need some 0.3 ns of hold. So the macro clock pins stay off the
+# register tree, and each macro is fed from the clock port through a buffer of
+# its own beside its pins, which clocks it well before the registers.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_clock_pins [$inst getName] $iterm
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most 8 sinks and the trunk is buffered every 100 um. The tree's wires
@@ -22,6 +38,34 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
+dict for {name pins} $macro_clock_pins {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set pin_box [[lindex $pins 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  # Just outside the halo on the macro's pin side
+  if {[$macro getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + 12000}]
+  } else {
+    set y [expr {[$box yMin] - 16000}]
+  }
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 check_placement
 global_connect

@@ -26,5 +26,6 @@ global_route -use_cugr -congestion_report_file $build_dir/route_congestion.rpt -
 estimate_parasitics -global_routing
 report_timing_summary route
 report_stages
+report_design_area >> $report_prefix.summary.txt
 
 write_db $build_dir/route.odb
