@@ -33,7 +33,7 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 }
 
 # HIGH-FANOUT REGISTERS BEFORE REPAIR
-set fanout_drivers [register_fanouts 24]
+set fanout_drivers [register_fanouts 8]
 
 # SCAN CHAINS
 source $flow_dir/stitch.tcl
