@@ -1,0 +1,170 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, slow corner for setup
+and fast corner for hold, ``func`` mode. Overflow is the global router's
+total. A dash means that the stage was not reached. The records below the
+table describe the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - S1
+     - b54a60a
+     - synthesis, both multiplier counts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 364,304 (9), 309,484 (6)
+   * - P0
+     - 400e5ef
+     - placement, kit slew limit
+     - -2.25
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - P1
+     - e60cb3a
+     - placement, 0.6 ns slew limit
+     - -0.921
+     - -32.5
+     - -0.267 (ideal clocks)
+     - --
+     - --
+     - 422,801 before repair
+   * - C1
+     - f6d44a4
+     - clock tree and repair
+     - -0.286
+     - -1.10
+     - +0.030
+     - --
+     - --
+     - --
+   * - G1
+     - f6d44a4
+     - global route (FastRoute), stopped
+     - --
+     - --
+     - --
+     - GRT-0228
+     - --
+     - --
+   * - P3
+     - 3b44ac7
+     - placement after the RTL timing changes
+     - -0.236
+     - -2.24
+     - -0.259 (ideal clocks)
+     - --
+     - --
+     - 419,119 before repair
+   * - G2
+     - 87fc105
+     - global route (FastRoute)
+     - --
+     - --
+     - --
+     - 11,120
+     - --
+     - --
+   * - G3
+     - bdbc3ac
+     - global route (CUGR)
+     - -0.285
+     - -2.57
+     - -0.015
+     - 20
+     - --
+     - --
+
+S1: the first synthesis at both multiplier counts
+-------------------------------------------------
+
+Synthesis with the delay-driven ABC script at 7.30 ns counted these cells,
+without the buffers that ABC adds (``make cell-counts``).
+
+================== ============= ================== =======
+EVAL_MULTIPLIERS   cells         area (um2)         flops
+================== ============= ================== =======
+9                  24,198        364,304            3,372
+6                  19,212        309,484            3,163
+================== ============= ================== =======
+
+Nine multipliers come nearest the planned 31,000 cells and give 500 shots
+per kcycle, so ``EVAL_MULTIPLIERS`` stays at 9. At commit 3b44ac7 the counts
+were 24,631 (9) and 19,670 (6).
+
+P0 and P1: placement and port slew
+----------------------------------
+
+The first placement missed by 2.25 ns. Repair had left ``sg13g2_buf_1``
+cells driving up to 0.2 pF of long wire, which the kit's 2.5 ns slew limit
+allows. A flow limit of 0.6 ns on ``repair_design`` took WNS to -0.921 ns.
+The worst paths were then in the RTL:
+
+.. code-block:: text
+
+   settling.step[0]$_DFFE_PP_/D    -1.08 (VIOLATED)   17 endpoints
+   set_loader.mem_enable[0]/D      -0.53 (VIOLATED)
+   subfield.sub_x[0]/D             -0.51 (VIOLATED)   26 endpoints
+   subfield.u_matrix.level*        -0.15 (VIOLATED)   20 endpoints
+   evaluator.nine.u_level1_c.*     -0.09 (VIOLATED)   13 endpoints
+
+P3: RTL changes for placed timing
+---------------------------------
+
+The settling step now registers the X and Y magnitudes at edge 2 and takes
+their maximum with the log bin. The set loader registers its compare of the
+head set. The subfield unit cuts its tree after three levels and saturates
+in a stage of its own, so its results load at edges 6 and 7. The evaluator's
+level 1 takes its X/Y select from two flags. Placed WNS went from -0.92 to
+-0.236 ns, within the 5% of the period (-0.365 ns) allowed at placement.
+
+========================== ========= ========
+group                      before    after
+========================== ========= ========
+settling step              -1.08     +1.00
+set loader enable          -0.53     +0.99
+subfield results           -0.51     +3.42
+subfield first stage       -0.15     +0.56
+evaluator level 1, first   -0.09     +0.17
+evaluator level 3, second  -0.04     -0.24
+========================== ========= ========
+
+The last row moved by placement alone, since its RTL did not change. The
+level 3 adder and saturation are left to repair after the clock tree.
+
+G1 to G3: global routing
+------------------------
+
+FastRoute stopped with GRT-0228 at the bottom edge, where one tie cell drove
+1,085 reset pins across the die and ``scan_en`` (3,400 loads) had been left
+unbuffered because of its case analysis. Ties are now split per load and
+``scan_en`` is buffered. FastRoute then finished with 11,120 overflows,
+because it routed straight over the second macro row rather than through
+its gaps:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          106425         66068           62.08%             1 /  7 / 5606
+   Metal4          258928         59730           23.07%             2 /  5 / 4611
+   Total           920955        438337           47.60%            10 / 16 / 11120
+
+CUGR with 2 um between macros side by side, which widens the passages east
+of the rows, left 20 overflows. They lie in the passages east of the north
+and second rows, where the core is only 24 and 56 um wider than the rows.
