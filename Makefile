@@ -141,3 +141,81 @@ ci-flow: $(BUILD_DIR)/place.odb
 	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(BUILD_DIR)/synth.v
 	bash scripts/sim_four_state.sh $(BUILD_DIR)/synth.v $(CI_DIR)/four_state
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out $(CI_DIR)/early
+
+# HAND-OFF VIEWS
+# LEF, Liberty at both corners, netlists, SPEF and SDC of the routed block.
+# VIEWS_DB may name an earlier database for trials; the views for the chip
+# come from final.odb.
+VIEWS_DIR := build/views
+VIEWS_DB ?= $(BUILD_DIR)/final.odb
+VIEWS_THREADS ?= 4
+VIEWS_SDC := $(VIEWS_DIR)/sdc/coconut_dcu_func.sdc
+VIEWS_RUN := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) SDC_FUNC=$(SDC_FUNC) \
+  THREADS=$(VIEWS_THREADS) TMPDIR=/tmp openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl
+
+.PHONY: views feed-points feed-points-check signoff
+
+views: $(VIEWS_DIR)/coconut_dcu.lef $(VIEWS_DIR)/coconut_dcu_slow.lib $(VIEWS_DIR)/coconut_dcu_fast.lib
+	@cat $(VIEWS_DIR)/clock_latency_*.txt
+	@ls -l $(VIEWS_DIR)
+
+# The timing models are written from a copy of the functional constraints
+# without set_driving_cell, whose delay write_timing_model would add to every
+# arc from a port.
+$(VIEWS_SDC): $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $@
+	grep -v '^ *set_driving_cell' constraints/coconut_dcu_common.sdc > $(dir $@)coconut_dcu_common.sdc
+	! grep -n 'set_driving_cell' $@ $(dir $@)coconut_dcu_common.sdc
+
+$(VIEWS_DIR)/coconut_dcu.lef: $(VIEWS_DB) flow/views.tcl flow/kit.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/coconut_dcu_%.lib: $(VIEWS_DB) flow/views.tcl flow/kit.tcl $(VIEWS_SDC)
+	VIEWS_STEP=$* $(VIEWS_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# IR FEED POINTS
+# The [power] sources in the sign-off configuration are generated from the
+# TopMetal1 straps of the database. feed-points rewrites them in place, and
+# feed-points-check fails when the committed list no longer matches.
+FEED_DB ?= $(VIEWS_DB)
+FEED_RUN := FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
+
+feed-points: $(FEED_DB)
+	FEED_TOML=$(SIGNOFF_CONFIG) FEED_OUT=$(SIGNOFF_CONFIG) $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/feed_points.log; exit 1; }
+	@grep '^feed points' $(VIEWS_DIR)/feed_points.log
+
+feed-points-check: $(FEED_DB)
+	@mkdir -p $(VIEWS_DIR)
+	FEED_TOML=$(SIGNOFF_CONFIG) FEED_OUT=$(VIEWS_DIR)/coconut_dcu.toml $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/feed_points.log; exit 1; }
+	@grep '^feed points' $(VIEWS_DIR)/feed_points.log
+	@cmp -s $(SIGNOFF_CONFIG) $(VIEWS_DIR)/coconut_dcu.toml \
+	  || { diff $(SIGNOFF_CONFIG) $(VIEWS_DIR)/coconut_dcu.toml | head -20; \
+	       echo "FAIL feed points in $(SIGNOFF_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
+
+# SIGN-OFF
+# Rebuilds the block to GDS, then runs the whole sign-off and the project's
+# own checks on the final layout. Every check runs, and the target fails
+# when any of them failed.
+SIGNOFF_DIR := build/checks/signoff
+FINAL_NETLIST := $(VIEWS_DIR)/coconut_dcu.v
+
+signoff: $(BUILD_DIR)/final.gds views feed-points-check
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	PLACED_ODB=$(BUILD_DIR)/final.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS=flow/kit.tcl \
+	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(FINAL_NETLIST) || failed="$$failed check_macro_inputs"; \
+	bash scripts/sim_four_state.sh $(FINAL_NETLIST) $(SIGNOFF_DIR)/four_state || failed="$$failed sim_four_state"; \
+	bash scripts/sim_scan_shift.sh $(FINAL_NETLIST) $(BUILD_DIR)/place.log $(SIGNOFF_DIR)/scan_shift || failed="$$failed sim_scan_shift"; \
+	$(PYTHON_EXE) scripts/check_gds_topmetal2.py $(BUILD_DIR)/final.gds || failed="$$failed check_gds_topmetal2"; \
+	ODB=$(BUILD_DIR)/final.odb SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) \
+	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/report_eval_stages.tcl || failed="$$failed report_eval_stages"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off command and own checks passed"
