@@ -766,6 +766,7 @@ module coconut_dcu_tb;
   task automatic port_write(input logic [11:0] address, input logic [31:0] data);
     register_kind_t kind;
     logic [31:0] old_image;
+    bit          known_before;
     logic [31:0] new_image;
     logic [31:0] first;
     logic [31:0] second;
@@ -786,6 +787,8 @@ module coconut_dcu_tb;
     end
     if (kind == REGISTER_COEFFICIENT && !set_write_safe(int'(address[10:5])))
       report_error($sformatf("bench: write to set %0d while a field of it may start", address[10:5]));
+    // A coefficient set that was never loaded holds the memory's power-up content.
+    known_before = model_known(address);
     model_store(address, data);
     new_image = model_read(address);
 
@@ -798,12 +801,13 @@ module coconut_dcu_tb;
       port_read_complete(address, first);
       repeat (40) @(posedge clk);
       port_read_complete(address, second);
-      if (first !== old_image && first !== new_image)
+      if (known_before && first !== old_image && first !== new_image)
         report_error($sformatf("0x%03x reads 0x%08x after a cut write, neither old 0x%08x nor new 0x%08x",
                                address, first, old_image, new_image));
       if (first === new_image && second !== new_image)
         report_error($sformatf("0x%03x went back from the new word to 0x%08x", address, second));
-      if (second === old_image) model_store(address, old_image);
+      if (!known_before && second !== new_image) model_store(address, second);
+      else if (second === old_image) model_store(address, old_image);
       else model_store(address, new_image);
     end
 
