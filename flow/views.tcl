@@ -35,8 +35,23 @@ set_propagated_clock [all_clocks]
 # PHYSICAL AND LOGICAL VIEWS
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_verilog $views_dir/$design.v
-  write_verilog -include_pwr_gnd $views_dir/${design}_power.v
+  # Fill cells have supply pins only and stay out of the netlists.
+  set fill_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0 && ![$master isBlock]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill_masters $views_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_masters $views_dir/${design}_power.v
   write_sdc -no_timestamp $views_dir/$design.sdc
   puts "views: LEF, netlists and SDC written from $::env(VIEWS_DB)"
   exit
