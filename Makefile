@@ -185,6 +185,7 @@ FEED_DB ?= $(VIEWS_DB)
 FEED_RUN := FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
 
 feed-points: $(FEED_DB)
+	@mkdir -p $(VIEWS_DIR)
 	FEED_TOML=$(SIGNOFF_CONFIG) FEED_OUT=$(SIGNOFF_CONFIG) $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/feed_points.log; exit 1; }
 	@grep '^feed points' $(VIEWS_DIR)/feed_points.log

@@ -8,10 +8,10 @@ compute clock, resets and scan ports on the south edge. It contains seven
 SRAM macros and about 24,600 standard cells. These notes give the chip what
 it needs to place, power, clock and time the block.
 
-Unless stated otherwise, the geometry below was read from the LEF and the
-database that ``make views VIEWS_DB=build/flow/m9/route.odb`` wrote and
-read, which is the globally routed database. Detailed routing changes
-neither the outline, the pins nor the power grid.
+Unless stated otherwise, the geometry below was read from the globally
+routed database (``build/flow/m9/route.odb``), by a trial of ``make views``
+and by ``scripts/feed_points.tcl``. Detailed routing changes neither the
+outline, the pins nor the power grid.
 
 Outline
 -------
@@ -86,12 +86,12 @@ Chip straps and feed points
 We assume the chip runs east-west TopMetal2 straps over the block, one VDD
 and one VSS in every 150 um, alternating, with VDD straps at
 y = 75 + 150 k um and VSS straps at y = 150 + 150 k um from the block's
-south edge. The kit's stock grid pairs 2.2 um TopMetal2 straps every
-75.6 um. A chip grid of wide straps, which the 5 um spacing of TM2.bR makes
-costly to pack, is usually drawn at about twice that pitch, so 150 um is
-the sparser and therefore the safer case for our drop. A chip grid at this
-pitch or finer, crossing every one of our columns, keeps within the
-assumption.
+south edge. The OpenROAD flow's own grid for this kit pairs 2.2 um
+TopMetal2 straps every 75.6 um. A chip grid of wide straps, which the 5 um
+spacing of TM2.bR makes costly to pack, is drawn sparser, so we take about
+twice that pitch, 150 um. The sparser grid is the safer case for our drop.
+A chip grid at this pitch or finer, crossing every one of our columns,
+keeps within the assumption.
 
 Static IR drop is computed with the rails fed only where those straps cross
 our TopMetal1 pins. Each crossing is a point on the centre line of our
