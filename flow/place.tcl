@@ -35,6 +35,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 # HIGH-FANOUT REGISTERS BEFORE REPAIR
 set fanout_drivers [register_fanouts 8]
 
+# REGISTER CLONING
+source $flow_dir/clone.tcl
+
 # SCAN CHAINS
 source $flow_dir/stitch.tcl
 
@@ -121,6 +124,25 @@ report_stages
 report_fanouts $fanout_drivers
 report_design_area >> $report_prefix.summary.txt
 summary "scan chains: [llength $chains], lengths [lmap chain $chains {llength $chain}]"
+
+# CLONE LIST
+# Slack before cloning is the trial repair's, after cloning the repaired
+# placement's, worst over the copies.
+set handle [open $build_dir/clone.txt w]
+puts $handle "fanout above $clone_fanout, placed slack below $clone_margin ns"
+puts $handle [format "%-44s %6s %10s %7s %-14s %10s" register fanout placed_ns copies loads after_ns]
+foreach entry $clone_candidates {
+  lassign $entry name loads slack
+  if {[dict exists $cloned $name]} {
+    set after [tcl::mathfunc::min {*}[lmap copy [dict get $cloned $name copies] {get_property [get_pins "$copy/Q"] slack_max}]]
+    puts $handle [format "%-44s %6d %10.3f %7d %-14s %10.3f" $name $loads $slack \
+      [llength [dict get $cloned $name copies]] [join [dict get $cloned $name groups] /] $after]
+  } else {
+    puts $handle [format "%-44s %6d %10.3f %7s %-14s %10s" $name $loads $slack - kept -]
+  }
+}
+close $handle
+summary "cloned registers: [dict size $cloned]"
 
 if {$failures ne ""} {
   foreach failure $failures {
