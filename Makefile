@@ -53,7 +53,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	@grep -A3 "Chip area" $(BUILD_DIR)/synth_stat.txt | head -3
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl,$(UTILIZATION) $(DIE_HEIGHT))
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/pins.tcl,$(UTILIZATION) $(DIE_HEIGHT))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 \
@@ -68,7 +68,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	  || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/clone.tcl flow/stitch.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/pins.tcl flow/clone.tcl flow/stitch.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \

@@ -160,47 +160,7 @@ keep_out [expr {[$shaping_box xMax] / double($dbu)}] $second_row [expr {[$settli
 keep_out [expr {[$settling_box xMax] / double($dbu)}] $second_row $core_right $row_top
 
 # PINS
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
-proc edge_of {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
-# Shot link on the west edge, across the mouth of the front channel
-set channel_bottom [expr {[lindex [edge_of $queue0] 3] + $halo}]
-set channel_top [expr {[lindex [edge_of $queue2] 1] - $halo}]
-set_io_pin_constraint -region left:$channel_bottom-$channel_top \
-  -pin_names [ports_matching {shot_valid shot_ready shot_marker shot_data*}]
-
-# Corrected-shot bus on the east edge, beside the output stage in the middle band
-set band_bottom [expr {[lindex [edge_of $queue2] 3] + $halo}]
-set band_top [expr {[lindex [edge_of $coefficient1] 1] - $halo}]
-set_io_pin_constraint -region right:$band_bottom-$band_top \
-  -pin_names [ports_matching {dac_valid dac_data*}]
-
-# Register port on the north edge east of the coefficient macros
-set front_end_left [expr {[lindex [edge_of $coefficient1] 2] + $halo}]
-set_io_pin_constraint -region top:$front_end_left-$die_width \
-  -pin_names [ports_matching {cfg_clk cfg_rst_n reg_*}]
-
-# Clock, reset and test on the south edge east of the shot queue
-set test_left [expr {[lindex [edge_of $queue1] 2] + $halo}]
-set_io_pin_constraint -region bottom:$test_left-$die_width \
-  -pin_names [ports_matching {clk rst_n test_mode scan_*}]
-
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 1 -min_distance_in_tracks
+source [file join [file dirname [info script]] pins.tcl]
 
 # REPORT
 set report [open $build_dir/floorplan.txt w]

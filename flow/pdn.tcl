@@ -18,6 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # well, so its straps over the logic are sparse. Each lies right above a rail
 # of its own net, because elsewhere it would cut the rails' via stacks to
 # TopMetal1: VSS rails lie on even row boundaries and VDD rails on odd ones.
+# A strap joins its rail by one short via array only. Left unbounded, the
+# array ran the whole rail, and its Metal2 to Metal4 bars left no vertical
+# track across the core at each strap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {6.0 6.0} -spacings {3.0 3.0} -core_offsets {6.0 6.0}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
@@ -26,7 +29,7 @@ add_pdn_stripe -grid core -layer Metal5 -nets VDD -width 2.0 -pitch [expr {40 * 
 add_pdn_stripe -grid core -layer Metal5 -nets VSS -width 2.0 -pitch [expr {40 * $row}] -offset [expr {40 * $row - 1.0}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.6 -pitch 75.6 -offset 18.9 -spacing 34.2 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 8
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS

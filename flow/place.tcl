@@ -22,6 +22,12 @@ foreach line [split $sdc_messages "\n"] {
 
 # GLOBAL PLACEMENT
 # Timing-driven placement is left off: with scan flops it stalls on this kit.
+# The pins placed at the floorplan knew no cells, and the dac_* bus then
+# ran along the die's east margin to its registers, so a first pass without
+# them places the cells, the pins take the slots nearest their cells, and the
+# second pass places around the pins.
+global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source $flow_dir/pins.tcl
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
 
 # TIE CELLS
