@@ -92,12 +92,15 @@ $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.stamp
 	@cat $(BUILD_DIR)/repair.summary.txt
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repair.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/reroute.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
+	$(FLOW_ENV) $(OPENROAD) flow/reroute.tcl > $(BUILD_DIR)/reroute.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/reroute.log; exit 1; }
 	@cat $(BUILD_DIR)/route.summary.txt
+	@grep "Total wire overflow" $(BUILD_DIR)/route.log $(BUILD_DIR)/reroute.log
 
 # Layout pictures of the placed design, and of the global router's overflows
 pictures: $(BUILD_DIR)/place.png $(BUILD_DIR)/route_congestion.png

@@ -19,13 +19,24 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 # FastRoute left 11,120 overflows where nets from the front channel meet the
 # second macro row, routing them straight over the macros instead of around
-# through its gaps; the CUGR maze stage finds those detours.
-global_route -use_cugr -congestion_report_file $build_dir/route_congestion.rpt -verbose
+# through its gaps; the CUGR maze stage finds those detours. Remaining
+# overflow is allowed here so that repair can run.
+global_route -use_cugr -allow_congestion -verbose
 
-# TIMING AT GLOBAL ROUTE
+# TIMING REPAIR AT GLOBAL ROUTE
+# Repair reroutes the nets that it changes in FastRoute's incremental mode,
+# which stops on any overflow (GRT-0232) unless congestion is allowed. A
+# second CUGR run in the same session counts the first one's usage again
+# (3,659 overflows for 20), so reroute.tcl routes the repaired design afresh.
+# Setup keeps a margin of 0.1 ns, since repair after detailed routing is
+# slow, and hold 0.1 ns, since 0.03 ns left nothing at sign-off.
 estimate_parasitics -global_routing
-report_timing_summary route
-report_stages
-report_design_area >> $report_prefix.summary.txt
+report_timing_summary route_before_repair
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_connect
 
-write_db $build_dir/route.odb
+write_db $build_dir/route_repaired.odb
