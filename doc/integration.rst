@@ -18,40 +18,30 @@ Outline
 
 The die is 1701.00 x 1134.00 um with its origin at the south-west corner,
 exactly 1.5:1 and wide east to west. Its height is 300 rows of 3.78 um. The
-core lies inside it by 35.04 um east and west (73 sites of 0.48 um) and
-34.02 um north and south (9 rows), so it spans 1630.56 x 1065.96 um. The
-margin holds the supply ring (a VDD and a VSS ring of 6 um each, 3 um apart
-and 6 um from the core, 21 um in all), which leaves 14.04 um free at the
-west and east die edges and 13.02 um at the north and south edges.
+core lies inside it by 34.02 um on the north and south (9 rows), by
+35.04 um on the west (73 sites of 0.48 um) and by 35.40 um on the east,
+since the width of 1.5 times the height is not a whole number of sites. The
+core spans 1630.56 x 1065.96 um (3397 sites by 282 rows). The margin holds
+the supply ring (a VDD and a VSS ring of 6 um each, 3 um apart and 6 um
+from the core, 21 um in all), which leaves 13.02 um to 14.40 um free at the
+die edges.
 
-Signal pins are 0.20 um wide and reach 0.72 um into the die. They lie at a
-pitch of 0.48 um on the north and south edges and 0.42 um on the west and
-east edges, the routing tracks of their layers.
+Signal pins are placed by edge from the macro positions, on Metal3 on the
+west and east edges and on Metal2 or Metal4 on the north and south edges.
+Their exact positions follow the pin placement of each build and are given
+by the LEF that ``make views`` writes. In the trial LEF from
+``route.odb`` every pin was 0.20 um wide and reached 0.72 um into the die.
 
-=============== ===== ======= ===== ==================================
-port            edge  layer   pins  centres along the edge (um)
-=============== ===== ======= ===== ==================================
-``shot_ready``  west  Metal3  1     y 283.08
-``shot_data``   west  Metal3  80    y 276.36 to 310.80
-``shot_valid``  west  Metal3  1     y 300.72
-``shot_marker`` west  Metal3  1     y 306.60
-``dac_data``    east  Metal3  108   y 551.88 to 597.24
-``dac_valid``   east  Metal3  1     y 578.34
-``cfg_rst_n``   north Metal2  1     x 1617.12
-``reg_ack``     north Metal2  1     x 1617.60
-``reg_addr``    north Metal2  12    x 1618.08 to 1623.36
-``reg_rdata``   north Metal2  32    x 1623.84 to 1638.72
-``reg_req``     north Metal2  1     x 1639.20
-``reg_wdata``   north Metal2  32    x 1639.68 to 1654.56
-``reg_write``   north Metal2  1     x 1655.04
-``cfg_clk``     north Metal2  1     x 1655.52
-``test_mode``   south Metal2  1     x 1452.96
-``scan_en``     south Metal2  1     x 1453.44
-``rst_n``       south Metal2  1     x 1453.92
-``clk``         south Metal2  1     x 1454.40
-``scan_in``     south Metal2  8     x 1454.88 to 1458.24
-``scan_out``    south Metal2  8     x 1458.72 to 1462.08
-=============== ===== ======= ===== ==================================
+=========================================== ===== =============== =====
+ports                                       edge  layer           pins
+=========================================== ===== =============== =====
+``shot_valid``, ``shot_marker``,            west  Metal3          83
+``shot_data``, ``shot_ready``
+``dac_valid``, ``dac_data``                 east  Metal3          109
+``reg_*``, ``cfg_clk``, ``cfg_rst_n``       north Metal2, Metal4  81
+``clk``, ``rst_n``, ``test_mode``,          south Metal2, Metal4  20
+``scan_en``, ``scan_in``, ``scan_out``
+=========================================== ===== =============== =====
 
 Signals use Metal1 to Metal5 inside the block. The LEF obstructs Metal1 to
 TopMetal1 over the whole outline and leaves TopMetal2 free for the chip.
