@@ -92,6 +92,13 @@ foreach {stage patterns} $evaluator_stages {
   set slack [expr {[$path slack] * 1e9}]
   puts [format "%-14s %9d %9.3f %9.3f %9.3f  %s -> %s" $stage [llength $pins] $delay $arrival $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+  # The transport stage carries the record and the recoded operands across
+  # the core and holds no multiply-add, so it is listed but not balanced.
+  if {![string match level* $stage]} {
+    puts [format "%-14s not counted in the balance: no multiply-add" $stage]
+    continue
+  }
   if {$slowest eq "" || $delay > [lindex $slowest 1]} {
     set slowest [list $stage $delay]
   }
