@@ -80,14 +80,14 @@ module four_state_bench;
   always @(posedge clk) if (checking && shot_valid && shot_ready === 1'b1) shots++;
   always @(posedge reg_ack) if (checking) acks++;
 
+  // scan_out is test data, not a control output. In functional mode it shows
+  // the last flop of each chain, and chains may end on flops without reset.
   always @(negedge clk) if (checking) begin
     sample("shot_ready", shot_ready);
     sample("dac_valid", dac_valid);
-    sample("scan_out", scan_out);
   end
   always @(negedge cfg_clk) if (checking) begin
     sample("reg_ack", reg_ack);
-    sample("scan_out", scan_out);
   end
 
   initial begin
@@ -135,6 +135,6 @@ result=$(grep '^RESULT' "$work/sim.log") || fail "no result line in $work/sim.lo
 read -r _ _ samples _ unknown _ shots _ acks <<< "$result"
 [ "$samples" -gt 0 ] 2>/dev/null || fail "no sample taken ($result)"
 if [ "$unknown" -ne 0 ]; then
-  fail "$unknown of $samples samples of shot_ready, dac_valid, reg_ack, scan_out unknown after reset ($reset_cycles cycles of each clock, flop outputs delayed $clock_to_q ns)"
+  fail "$unknown of $samples samples of shot_ready, dac_valid, reg_ack unknown after reset ($reset_cycles cycles of each clock, flop outputs delayed $clock_to_q ns)"
 fi
-echo "PASS sim_four_state: $samples samples of shot_ready, dac_valid, reg_ack, scan_out over $cycles cycles after reset ($reset_cycles cycles of each clock), none X or Z ($shots shots taken, $acks register acknowledges); flop outputs delayed $clock_to_q ns"
+echo "PASS sim_four_state: $samples samples of shot_ready, dac_valid, reg_ack over $cycles cycles after reset ($reset_cycles cycles of each clock), none X or Z ($shots shots taken, $acks register acknowledges); flop outputs delayed $clock_to_q ns"
