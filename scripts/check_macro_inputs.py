@@ -279,14 +279,16 @@ bad += offenders(gate_flops - macro_flops)
 
 # STATE BEHIND THE MACRO INPUT FLOPS
 # An asynchronous clear one flop back still reaches the macro input flops inside
-# their setup window when the reset falls just before an edge.
+# their setup window when the reset falls just before an edge. The scan data
+# and enable pins are left out, since scan_en is low in functional operation.
+SCAN_PINS = {"SCD", "SCE"}
 data_bits = []
 for flop in sorted(macro_flops | gate_flops):
     cell = module["cells"][flop]
     clears = library[cell["type"]]["clear"]
     clocks = library[cell["type"]]["clock"]
     for pin, direction in cell["port_directions"].items():
-        if direction == "input" and pin not in clears and pin not in clocks:
+        if direction == "input" and pin not in clears and pin not in clocks and pin not in SCAN_PINS:
             data_bits.extend(cell["connections"][pin])
 state_flops, _ = start_points(data_bits)
 state_flops = {f for f in state_flops if module["cells"][f]["type"] not in MACROS}
