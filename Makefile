@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn place cts repair route pictures cell-counts clean-flow
+.PHONY: FORCE synth floorplan pdn place cts repair route final gds pictures cell-counts clean-flow
 
 # FLOW STAGES
 synth: $(BUILD_DIR)/synth.v
@@ -43,6 +43,8 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 repair: $(BUILD_DIR)/repair.odb
 route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.summary.txt
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(RTL_FILES) $(EVAL_MULTIPLIERS) $(CLOCK_PERIOD_NS))
@@ -102,6 +104,29 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	@cat $(BUILD_DIR)/route.summary.txt
 	@grep "Total wire overflow" $(BUILD_DIR)/route.log $(BUILD_DIR)/reroute.log
 
+# Detailed routing takes most of an hour, so the routed timing report is a
+# target of its own and never deletes the database when it fails. The stage
+# table is only printed here; make signoff holds it to its bound.
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl flow/kit.tcl,)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/final.log; exit 1; }
+
+$(BUILD_DIR)/final.summary.txt: $(BUILD_DIR)/final.odb flow/final_report.tcl flow/reports.tcl $(SDC_FILES)
+	$(FLOW_ENV) $(OPENROAD) flow/final_report.tcl > $(BUILD_DIR)/final_report.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/final_report.log; exit 1; }
+	ODB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef THREADS=$(THREADS) \
+	  $(OPENROAD) scripts/report_eval_stages.tcl > $(BUILD_DIR)/final_eval_stages.txt 2>&1 || true
+	@cat $@ $(BUILD_DIR)/final_eval_stages.txt
+
+# The kit's cell layouts and the SRAM layouts merged under the routed DEF
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/final.def $@ coconut_dcu > $(BUILD_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/stream.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/stream.log
+
 # Layout pictures of the placed design, and of the global router's overflows
 pictures: $(BUILD_DIR)/place.png $(BUILD_DIR)/route_congestion.png
 
@@ -112,7 +137,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $< $@
 
 $(BUILD_DIR)/route_congestion.png: $(BUILD_DIR)/route.def $(BUILD_DIR)/route.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $< $@ $(BUILD_DIR)/route_congestion.rpt
+	$(PYTHON_EXE) flow/picture.py $< $@ $(wildcard $(BUILD_DIR)/route_congestion.rpt)
 
 # Synthesis at both multiplier counts, for the area decision
 cell-counts:

@@ -45,8 +45,11 @@ set channel_top [expr {[lindex $upper_queue 1] - $pin_clearance}]
 set_io_pin_constraint -region left:$channel_bottom-$channel_top \
   -pin_names [ports_matching {shot_valid shot_ready shot_marker shot_data*}]
 
-# Corrected-shot bus on the east edge, beside the output stage in the middle band
-set band_bottom [expr {[lindex $upper_queue 3] + $pin_clearance}]
+# Corrected-shot bus on the east edge, beside the output stage in the middle
+# band. It starts above the settling macro, lower than the queue macro's top,
+# because the output registers gather right above that macro and their pins
+# crowded the lowest slots of the edge.
+set band_bottom [expr {[lindex [macro_edges RM_IHPSG13_1P_256x16_c2_bm_bist] end 3] + $pin_clearance}]
 set band_top [expr {[lindex $coefficient_edges end 1] - $pin_clearance}]
 set_io_pin_constraint -region right:$band_bottom-$band_top \
   -pin_names [ports_matching {dac_valid dac_data*}]

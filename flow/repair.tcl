@@ -14,12 +14,13 @@ estimate_parasitics -placement
 report_timing_summary tree
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one, with a small
-# hold margin for the parasitics that routing adds.
+# Setup is repaired at the slow corner and hold at the fast one, with a hold
+# margin of 0.1 ns for the parasitics that routing adds: with 0.03 ns, hold
+# read -0.125 ns at global route.
 set_max_transition 0.6 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 global_connect
