@@ -41,6 +41,12 @@ hierarchy -check -top $top
 # netlist has its RTL name for equivalence checking.
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -nofsm -top $top -extra-map $adder_map -run :fine
+# Equal flops stay apart, in one unit or across units, so that every register
+# of the netlist keeps its RTL name and drives its own net: a merged flop would
+# take the name of one register and drive the net of the other. The keep comes
+# after the coarse pass, which has already folded enables and resets into the
+# flops.
+setattr -set keep 1 {t:$*dff*}
 synth -nofsm -top $top -extra-map $adder_map -run fine:check
 
 # REGISTER NAMES
