@@ -389,37 +389,43 @@ ring on Metal5 and TopMetal1, a VDD and a VSS ring of 6 um each with 3 um
 between them and 6 um from the core, which takes 21 um of it. The floorplan script
 solves (1.5 h - 70.08) (h - 68.04) = (cell area + macro area) / 0.56 for the
 die height h, rounds h up to a whole number of rows (3.78 um) and sets the
-width to 1.5 h. The floorplan step of the placement run at
-``EVAL_MULTIPLIERS`` = 9 (``make place``) gave these figures.
+width to 1.5 h. The floorplan step of the frozen RTL (commit 9424e67,
+``make floorplan BUILD_DIR=build/flow/r2``) gave these figures.
 
 ====================== ====================
 item                   value
 ====================== ====================
-standard-cell area     413,378 um2
+standard-cell area     419,921 um2
 macro area             552,777 um2
-core area              1,725,830 um2
-die                    1695.33 x 1130.22 um
-core                   1624.80 x 1062.18 um
-utilization            0.5598
+core area              1,738,112 um2
+die                    1701.00 x 1134.00 um
+core                   1630.56 x 1065.96 um
+utilization            0.5596
 ====================== ====================
 
-The outline is fixed at RTL freeze from the measured netlist.
+The RTL is frozen at commit 3b44ac7 (the last change under ``rtl/``), and
+the outline with it. The die is 1701.00 by 1134.00 um, exactly 1.5:1, and
+the Makefile holds it through ``DIE_HEIGHT``. The standard-cell area of the
+scan-inserted netlist before timing repair is 419,921 um2 and the macro area
+552,777 um2, which give 55.96% of the 1,738,112 um2 core. A later change of
+the RTL needs a reason from a report, a review or a failing test, given in
+its commit.
 
 Every macro pin lies on the macro's bottom edge on Metal2. Macros are
 placed only in R0 (pins facing south) or MX (pins facing north), always with
 the pins facing logic. Each macro has a halo of 10 um with no rows under it,
-and macros side by side are 20 um apart. The macros are about 4,330 um wide
-in total against a core of 1,625 um, so we place them in three rows:
+and macros side by side are 2 um apart. The macros are about 4,330 um wide
+in total against a core of 1,631 um, so we place them in three rows:
 
-- South edge, MX: queue macros 0 and 1, west to east (1,426 um).
+- South edge, MX: queue macros 0 and 1, west to east (1,408 um).
 - Second row, R0, 150 um above the top of the first: queue macro 2 over
-  queue macro 0, a gap of 220 um, then the shaping and settling macros
-  (1,596 um, the widest row).
-- North edge, R0: the two coefficient macros (1,589 um).
+  queue macro 0, a gap of 201 um, then the shaping and settling macros
+  (1,559 um).
+- North edge, R0: the two coefficient macros (1,571 um, the widest row).
 
 The band between the first two rows is the front channel. It holds the
 input registers, queue control, read capture flops, shaping interpolation
-and settling logic. The read record rises through the 220 um gap into the
+and settling logic. The read record rises through the 201 um gap into the
 middle band, which holds the evaluator, the subfield unit and, against the
 east edge, the output stage. The set loader and shadow rows sit below the
 coefficient macros.
