@@ -107,12 +107,21 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 # Detailed routing takes most of an hour, so the routed timing report is a
 # target of its own and never deletes the database when it fails. The stage
 # table is only printed here; make signoff holds it to its bound.
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl flow/kit.tcl,)
+$(BUILD_DIR)/routed.stamp: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl flow/kit.tcl,)
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.stamp
+	$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/detail_route.log; exit 1; }
+
+# Repair on the extracted parasitics of the routed design
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/postroute.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
-	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 \
-	  || { tail -30 $(BUILD_DIR)/final.log; exit 1; }
+	$(FLOW_ENV) $(OPENROAD) flow/postroute.tcl > $(BUILD_DIR)/postroute.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/postroute.log; exit 1; }
+	@cat $(BUILD_DIR)/postroute.summary.txt
 
 $(BUILD_DIR)/final.summary.txt: $(BUILD_DIR)/final.odb flow/final_report.tcl flow/reports.tcl $(SDC_FILES)
 	$(FLOW_ENV) $(OPENROAD) flow/final_report.tcl > $(BUILD_DIR)/final_report.log 2>&1 \
