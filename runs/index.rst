@@ -90,6 +90,24 @@ table describe the runs that decided something.
      - 20
      - --
      - --
+   * - R1
+     - f320613
+     - detailed route, GDS, whole sign-off
+     - -1.51 (sign-off)
+     - -9.52
+     - +0.019
+     - 5
+     - 0 router markers, KLayout DRC clean
+     - 579,064 placed
+   * - R1e
+     - 6e6047b
+     - repair on the routed design (R1 database)
+     - +0.174 (flow, extracted)
+     - 0
+     - -0.022 (flow)
+     - --
+     - 0 router markers
+     - --
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
@@ -168,3 +186,52 @@ its gaps:
 CUGR with 2 um between macros side by side, which widens the passages east
 of the rows, left 20 overflows. They lie in the passages east of the north
 and second rows, where the core is only 24 and 56 um wider than the rows.
+
+R1: the first routed layout and the whole sign-off
+--------------------------------------------------
+
+The layout of commit f320613 was routed in detail with no marker, streamed
+to GDS and run through ``signoff run signoff/coconut_dcu.toml``. It passed 24
+checks, DRC with the kit's main and extra rules and LVS among them, and
+failed six:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst wire8663/A 3.642 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 6 pins over; worst shaping.entry[13]$_DFF_P_/Q 315.4 fF (at most 300)
+           fail port_buffers: 145 ports meet logic with no buffer or pad between
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -1.51 ns, subfield.shot[4]$_DFF_PN0_/Q to subfield.u_matrix.level[3].row[0][5]$_DFF_P_/D
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 214.52 ps (at most 150), subfield.u_matrix.level[3].row[0][3]$_DFF_P_/CLK; 13 of 3430 pins over
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 950 of 3214 registers' next states differ from the RTL
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 3.1877 % (at most 3), 38.3 mV at _30881_ (1567.64, 567.399)
+   ERROR record       runs/signoff.csv has no row for coconut_dcu
+
+Causes and what followed:
+
+- Setup, slew and capacitance: detailed routing took the output net of a weak
+  gate (``_34225_``, ``sg13g2_xnor2_1``) around the second macro row, and
+  nothing repaired the routed design. ``flow/postroute.tcl`` now buffers the
+  ports, repairs slew, capacitance, setup and hold on the extracted
+  parasitics and routes the 1,092 changed nets again (run R1e: setup
+  +0.174 ns at the slow corner, hold -0.022 ns at the fast one in the flow's
+  own extraction).
+- ``rtl``: synthesis merged equal flops across units and named each merged
+  flop after one register while it drove the net of the other, so the check
+  paired wrong registers. Keeping the flops apart after the coarse pass
+  (commit 9424e67) makes ``rtl`` pass on the synthesized netlist, for 25 more
+  flops. That netlist has not been laid out yet.
+- ``clocks``: the stage clock of the subfield unit, behind its gate, reaches
+  13 pins with 214.5 ps of slew at the typical corner. Not yet addressed.
+- ``ir``: the VDD drop peaks east of the middle band, where the evaluator and
+  output stage draw most, between TopMetal1 straps 75.6 um apart, with feed
+  points at the assumed 150 um chip TopMetal2 pitch. VSS drops 2.59%. Not
+  yet addressed.
+
+Power in the workload window was 63.7 mW (internal 44.5, switching 19.2,
+clock 18.6, macros 11.1). Clock insertion delay at the slow corner is
+2.67 ns and the port registers lie within 0.31 ns of the mean.

@@ -13,23 +13,38 @@ four-phase register port on its own 50 MHz clock.
 The block is one flat hard macro, `coconut_dcu`, on IHP SG13G2 with seven SRAM
 macros and about 24,600 standard cells.
 
-Layout picture: not yet committed (no routed database yet).
+![Routed layout of coconut_dcu, 1701 x 1134 um](doc/images/coconut_dcu_routed.png)
 
-The design is **not signed off**. The table gives each target against the latest
-measured figure and the run that made it.
+The routed layout of run R1 (`runs/index.rst`): the three queue macros and
+the two table macros in the south and second rows, the coefficient macros on
+the north edge, logic in the front channel and the middle band.
+
+The design is **not signed off**. The first full sign-off run on a routed
+layout (R1, commit f320613, `signoff run signoff/coconut_dcu.toml`) gave
+SIGNOFF FAIL, and each miss stands in `signoff/pending` with its figure. The
+table gives each target against the latest measured figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| compute clock, slow corner with 5% OCV | 7.30 ns, setup slack >= 0 | placed WNS -0.236 ns, TNS -2.24 ns (ideal clocks) | placement of commit 3b44ac7, `runs/` row P3 |
-| hold, fast corner | >= 0 | +0.030 ns after the clock tree and repair | clock tree run of commit f6d44a4, row C1 |
-| configuration clock | 20 ns, asynchronous | met at placement (worst cfg_clk path +9.8 ns) | row P3 |
+| compute clock, slow corner, 5% OCV, extracted | 7.30 ns, setup slack >= 0 | -1.51 ns, 9 of 7382 endpoints (no repair after routing yet) | R1 sign-off `slack` |
+| hold, fast corner | >= 0 | met in both modes at every corner | R1 sign-off `slack` |
+| configuration clock | 20 ns, asynchronous | met | R1 sign-off `slack` |
+| scan shift | 40 ns on both clocks | met | R1 sign-off `slack`, mode `scan_shift` |
 | throughput | >= 500 shots per kcycle | 500 (333 at `EVAL_MULTIPLIERS` = 6) | bench `+test=workload`, `tb/run_variants.sh` |
 | latency, queue read to `dac_data` | <= 14 cycles | 10 cycles | specification, pipeline table |
-| outline | 1.5:1 at 56% | 1701.00 x 1134.00 um die, 55.92% | floorplan of commit 3b44ac7 |
-| cells | about 31,000 | 24,631 without buffers | synthesis of commit 3b44ac7 |
-| static IR drop | 3% per rail | not measured yet | |
-| routed stage table, stages within 25% of the slowest | spread <= 1.825 ns | not routed yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| outline | 1.5:1 at 56% | 1701.00 x 1134.00 um die, 55.96% | floorplan at the RTL freeze |
+| cells | about 31,000 | 24,614 without buffers | synthesis of commit 9424e67 |
+| static IR drop | 3% per rail | VDD 3.19%, VSS 2.59% | R1 sign-off `ir` |
+| evaluator stages within 25% of the slowest | spread <= 1.825 ns | 1.53 ns over the six multiply-add stages | R1, `scripts/report_eval_stages.tcl` with the routed SPEF |
+| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC see below | R1 sign-off |
+| clock-pin slew at typical | <= 150 ps | 214.5 ps at 13 of 3430 pins | R1 sign-off `clocks` |
+| RTL against netlist | proved | 950 registers unpaired (synthesis naming, fixed in commit 9424e67) | R1 sign-off `rtl` |
+
+The RTL is frozen at commit 3b44ac7 with the outline above (specification,
+Floorplan). The SDC sets no slew limit on clock paths, so no own clock-slew
+script is needed. Four scan chains end on pipeline flops without reset, so
+`scan_out` is unknown after reset in functional mode; `scan_out` is test
+data and the four-state run samples only the control outputs.
 
 ## Running it
 
