@@ -9,8 +9,9 @@ SHELL := /bin/bash
 EVAL_MULTIPLIERS ?= 9
 CLOCK_PERIOD_NS ?= 7.30
 UTILIZATION ?= 0.56
-# Set to freeze the outline (um); empty sizes the die from the netlist.
-DIE_HEIGHT ?=
+# The outline is frozen with the RTL (1701.00 x 1134.00 um); empty sizes the
+# die from the netlist.
+DIE_HEIGHT ?= 1134.00
 THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 BUILD_DIR ?= build/flow/m$(EVAL_MULTIPLIERS)
