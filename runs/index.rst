@@ -101,13 +101,13 @@ table describe the runs that decided something.
      - 579,064 placed
    * - R1e
      - 6e6047b
-     - repair on the routed design (R1 database)
-     - +0.174 (flow, extracted)
-     - 0
-     - -0.022 (flow)
-     - --
-     - 0 router markers
-     - --
+     - repair on the routed design, whole sign-off
+     - -0.039 (sign-off)
+     - -0.039
+     - +0.028
+     - 5 before detailed routing
+     - 0 router markers, KLayout DRC clean
+     - 581,675 placed
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
@@ -235,3 +235,42 @@ Causes and what followed:
 Power in the workload window was 63.7 mW (internal 44.5, switching 19.2,
 clock 18.6, macros 11.1). Clock insertion delay at the slow corner is
 2.67 ns and the port registers lie within 0.31 ns of the mean.
+
+R1e: repair on the routed design
+--------------------------------
+
+``flow/postroute.tcl`` buffered the 145 ports, repaired slew, capacitance,
+setup and hold on the extracted parasitics, and routed the 1,092 changed
+nets again with no marker. The whole sign-off (``--record``, which wrote
+``runs/signoff.csv``) then gave SIGNOFF OPEN with 24 checks passing:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.03887 ns (at least 0), shot_queue.count[2]$_SDFF_PN0_/Q to set_loader.mem_enable[0]$_SDFF_PN0_/D; 1 of 7382 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 216.34 ps (at most 150), subfield.u_matrix.level[3].row[0][3]$_DFF_P_/CLK; 9 of 3430 pins over
+   OPEN  electrical   11 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst output14321/X 474.4 fF (at most 300), set_loader.macro[1].u_sram.macro/A_DOUT[20] 72.02 fF (at most 64)
+   OPEN  ir           fail drop/VDD: 3.1887 % (at most 3), 38.3 mV at _30881_ (1567.64, 567.399)
+   OPEN  rtl          fail registers: 950 of 3214 registers' next states differ from the RTL
+   PASS  drc          3 of 3 items passed, 2011 s
+   PASS  lvs          13 of 13 items passed
+
+=========================== ============ ============
+figure                      R1           R1e
+=========================== ============ ============
+setup slack, slow (ns)      -1.510       -0.039
+hold slack, fast (ns)       +0.019       +0.028
+failing setup endpoints     9            1
+clock-pin slew, typ (ps)    214.5        216.3
+VDD drop (%)                3.19         3.19
+=========================== ============ ============
+
+The remaining setup miss is the marker list's ``list_head_valid``, decoded
+from its count, which crosses the die into the set loader's macro enable.
+The remaining stage-balance miss (1.918 ns against 1.825 ns) is level 3,
+whose second stage holds the carry-propagate add and the saturation. Both
+call for RTL changes after the freeze, which were not made in this run.
+The layout is still that of the synthesis before commit 9424e67, so rtl
+stays open until the design is laid out again.

@@ -19,26 +19,36 @@ The routed layout of run R1 (`runs/index.rst`): the three queue macros and
 the two table macros in the south and second rows, the coefficient macros on
 the north edge, logic in the front channel and the middle band.
 
-The design is **not signed off**. The first full sign-off run on a routed
-layout (R1, commit f320613, `signoff run signoff/coconut_dcu.toml`) gave
-SIGNOFF FAIL, and each miss stands in `signoff/pending` with its figure. The
-table gives each target against the latest measured figure.
+The design is **not signed off**. The latest whole sign-off run, on the
+routed and repaired layout of run R1e (commit 6e6047b, `signoff run
+signoff/coconut_dcu.toml --record`), gave SIGNOFF OPEN: 24 checks pass, DRC
+with the kit's main and extra rules and LVS among them, and rtl, ir, slack,
+clocks and electrical stay open, each in `signoff/pending` with its figure.
+The table gives each target against the figure of that run unless noted.
 
 | target | required | measured | run |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV, extracted | 7.30 ns, setup slack >= 0 | -1.51 ns, 9 of 7382 endpoints (no repair after routing yet) | R1 sign-off `slack` |
-| hold, fast corner | >= 0 | met in both modes at every corner | R1 sign-off `slack` |
-| configuration clock | 20 ns, asynchronous | met | R1 sign-off `slack` |
-| scan shift | 40 ns on both clocks | met | R1 sign-off `slack`, mode `scan_shift` |
+| compute clock, slow corner, 5% OCV, extracted | 7.30 ns, setup slack >= 0 | -0.039 ns on 1 of 7382 endpoints | R1e sign-off `slack` |
+| hold, fast corner | >= 0 | +0.028 ns | R1e sign-off `slack` |
+| configuration clock | 20 ns, asynchronous | met | R1e sign-off `slack` |
+| scan shift | 40 ns on both clocks | met | R1e sign-off `slack`, mode `scan_shift` |
 | throughput | >= 500 shots per kcycle | 500 (333 at `EVAL_MULTIPLIERS` = 6) | bench `+test=workload`, `tb/run_variants.sh` |
 | latency, queue read to `dac_data` | <= 14 cycles | 10 cycles | specification, pipeline table |
 | outline | 1.5:1 at 56% | 1701.00 x 1134.00 um die, 55.96% | floorplan at the RTL freeze |
 | cells | about 31,000 | 24,614 without buffers | synthesis of commit 9424e67 |
-| static IR drop | 3% per rail | VDD 3.19%, VSS 2.59% | R1 sign-off `ir` |
-| evaluator stages within 25% of the slowest | spread <= 1.825 ns | 1.53 ns over the six multiply-add stages | R1, `scripts/report_eval_stages.tcl` with the routed SPEF |
-| DRC, LVS, antennas, routing | clean | LVS, antennas and routing clean; DRC see below | R1 sign-off |
-| clock-pin slew at typical | <= 150 ps | 214.5 ps at 13 of 3430 pins | R1 sign-off `clocks` |
-| RTL against netlist | proved | 950 registers unpaired (synthesis naming, fixed in commit 9424e67) | R1 sign-off `rtl` |
+| static IR drop | 3% per rail | VDD 3.19%, VSS 2.58% | R1e sign-off `ir` |
+| evaluator stages within 25% of the slowest | spread <= 1.825 ns | 1.918 ns over the six multiply-add stages | R1e, `scripts/report_eval_stages.tcl` with the routed SPEF |
+| DRC, LVS, antennas, routing | clean | clean | R1e sign-off |
+| clock-pin slew at typical | <= 150 ps | 216.3 ps at 9 of 3430 pins | R1e sign-off `clocks` |
+| slew and capacitance | Liberty limits | 1 port buffer at 474 fF and 2.99 ns, 1 macro pin at 72 fF of 64 | R1e sign-off `electrical` |
+| RTL against netlist | proved | 950 registers unpaired (synthesis naming, fixed in commit 9424e67, not yet laid out) | R1e sign-off `rtl` |
+| power | | 63.7 mW in the workload window | R1e sign-off `power` |
+
+Two RTL changes are proposed from these runs and not yet made, since the RTL
+is frozen and each needs its run: registering the marker list's
+`list_head_valid` in `dcu_shot_queue` for the one setup miss, and moving one
+3:2 level of the evaluator's level 3 tree into its first stage for the stage
+balance.
 
 The RTL is frozen at commit 3b44ac7 with the outline above (specification,
 Floorplan). The SDC sets no slew limit on clock paths, so no own clock-slew
