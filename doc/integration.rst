@@ -153,18 +153,17 @@ low in functional operation, and the resets are bounded by one period of
 their own clock.
 
 The latency from each clock port to the mean arrival at the registers, as
-written beside the timing models, was:
+the sign-off run on the routed layout of run R1e measured it with extracted
+parasitics, is:
 
-======== ============= ============= =====================================
-clock    slow corner   fast corner   source
-======== ============= ============= =====================================
-clk      1.651 ns      0.743 ns      ``make views`` on ``route.odb``,
-                                     global-route parasitics (estimate)
-cfg_clk  0.367 ns      0.169 ns      the same run
-======== ============= ============= =====================================
+======== ============= ============= ============= =======================
+clock    slow corner   typical       fast corner   source
+======== ============= ============= ============= =======================
+clk      2.502 ns      1.595 ns      1.088 ns      sign-off, run R1e
+cfg_clk  0.520 ns      0.331 ns      0.224 ns      sign-off, run R1e
+======== ============= ============= ============= =======================
 
-These figures will be replaced by those from the final database once it is
-extracted. The Liberty models count from the clock ports and so contain this
+The Liberty models count from the clock ports and so contain this
 latency in their arcs. The chip's clock tree should still allow for it, like
 the insertion delay of a macro, so that the block's registers and the
 chip's registers at the other end of each port see nearly the same clock.
