@@ -71,7 +71,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	  || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/pins.tcl flow/clone.tcl flow/stitch.tcl flow/macro_registers.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/pins.tcl flow/clone.tcl flow/stitch.tcl flow/macro_registers.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \
@@ -79,7 +79,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	@cat $(BUILD_DIR)/place.summary.txt
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
@@ -87,7 +87,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	@cat $(BUILD_DIR)/cts.summary.txt
 
 $(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/repair.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/repair.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 \
@@ -95,7 +95,7 @@ $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.stamp
 	@cat $(BUILD_DIR)/repair.summary.txt
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repair.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/reroute.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/reroute.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
@@ -117,7 +117,7 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.stamp
 
 # Repair on the extracted parasitics of the routed design
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/routed.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/postroute.tcl flow/final_route.tcl flow/eco.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/postroute.tcl flow/final_route.tcl flow/eco.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/postroute.tcl > $(BUILD_DIR)/postroute.log 2>&1 \

@@ -8,6 +8,7 @@ read_db $build_dir/place.odb
 set kit_corners slow
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/pin_cells.tcl
 set report_prefix $build_dir/cts
 file delete $report_prefix.summary.txt
 read_sdc $::env(SDC_FUNC)
@@ -139,7 +140,7 @@ summary "leaf buffers moved beside their sinks: $moved_leaves"
 global_connect
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+legalize_holding_port_buffers
 check_placement
 global_connect
 

@@ -3,6 +3,7 @@ set flow_dir [file dirname [info script]]
 read_db $build_dir/routed_final.odb
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/pin_cells.tcl
 source $flow_dir/route_steps.tcl
 set report_prefix $build_dir/eco
 file delete $report_prefix.summary.txt
@@ -154,7 +155,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 summary "eco: cells resized for setup: $resized_for_setup, swaps undone: $undone_for_setup"
 report_timing_summary resized
-detailed_placement
+legalize_holding_port_buffers
 check_placement
 global_connect
 

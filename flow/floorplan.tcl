@@ -159,6 +159,17 @@ keep_out [expr {[$queue2_box xMax] / double($dbu)}] $second_row [expr {[$shaping
 keep_out [expr {[$shaping_box xMax] / double($dbu)}] $second_row [expr {[$settling_box xMin] / double($dbu)}] $row_top
 keep_out [expr {[$settling_box xMax] / double($dbu)}] $second_row $core_right $row_top
 
+# The register port's pins stand on the north edge east of the coefficient
+# macros, so every net between them and the logic rises through the passage
+# between coefficient macro 1 and the core's east edge (50 um of rows, 95 um
+# to the die edge). With the front end's registers and buffers placed in it,
+# 156 nets crossed it at global route in run R6 (171 Metal4 guides at
+# y 1050 um), more than its tracks, and the router sent reg_rdata[22] and
+# reg_rdata[12] round the die (some 4.3 mm each, 0.59 pF). Kept free of
+# placed logic, the passage carries the port nets alone.
+set coefficient1_box [[$block findInst $coefficient1] getBBox]
+keep_out [expr {[$coefficient1_box xMax] / double($dbu)}] $north_row $core_right $core_top
+
 # PINS
 source [file join [file dirname [info script]] pins.tcl]
 

@@ -3,6 +3,7 @@ set flow_dir [file dirname [info script]]
 read_db $build_dir/pdn.odb
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/pin_cells.tcl
 set report_prefix $build_dir/place
 file delete $report_prefix.summary.txt
 set failures {}
@@ -57,6 +58,7 @@ source $flow_dir/stitch.tcl
 # sg13g2_buf_1, was routed to its pin over 370 fF of wire and broke its
 # capacitance and slew limits.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+place_port_buffers_at_pins
 
 # MACRO OUTPUT BUFFERS
 # A macro output may drive 64 fF. The placer sets a capture register near
@@ -99,7 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 summary "macro output buffers: $macro_output_buffers"
-summary "macro input buffers: [buffer_far_macro_inputs]"
+summary "macro input buffers: [buffer_far_macro_inputs macro_input_buffer]"
 
 # ELECTRICAL REPAIR
 # The kit's slew limit of 2.5 ns lets repair leave a small buffer on a long
@@ -117,6 +119,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 global_connect
+summary "port buffers: farthest from its pin [farthest_port_buffer]"
 
 # CHECKS
 # The flow stops here on an unconstrained endpoint, an illegal macro or an

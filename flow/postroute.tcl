@@ -3,6 +3,7 @@ set flow_dir [file dirname [info script]]
 read_db $build_dir/routed.odb
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/pin_cells.tcl
 source $flow_dir/route_steps.tcl
 set report_prefix $build_dir/postroute
 file delete $report_prefix.summary.txt
@@ -27,8 +28,12 @@ set_max_transition 0.6 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.02
-detailed_placement
+# A hold buffer that now drives SRAM pins from afar gets a pin-edge buffer,
+# and legalization holds the port buffers at their pins (flow/pin_cells.tcl).
+summary "hold repair: macro input buffers [buffer_far_macro_inputs postroute_pin_buffer]"
+legalize_holding_port_buffers
 check_placement
+summary "port buffers: farthest from its pin [farthest_port_buffer]"
 global_connect
 global_route -end_incremental -allow_congestion
 report_timing_summary repaired
