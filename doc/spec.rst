@@ -437,13 +437,31 @@ middle band, which holds the evaluator, the subfield unit and, against the
 east edge, the output stage. The set loader and shadow rows sit below the
 coefficient macros.
 
+Vertical layers cannot cross a macro, so two kinds of passage are kept free
+of placed logic: the gaps of the second row and the strip east of it, through
+which every net between the front channel and the middle band rises, and the
+strip between coefficient macro 1 and the east edge of the core, through
+which every register-port net reaches its pin on the north edge. Repair may
+still put buffers there, and the register port's pin buffers stand in the
+north-east strip beside their pins. In run R6, with the front end's
+registers placed in that strip, 156 nets crossed it at global route, more
+than its Metal4 tracks, and reg_rdata[22] and reg_rdata[12] were routed
+round the die (Runs, V1).
+
+Every switching port has a buffer of its own (``sg13g2_buf_4``), set at its
+pin when it is made and held there by every later legalization, so that the
+timing views, which give each port a lumped load from its buffer, describe
+the wire that the chip sees.
+
 The registers at the macro pins stand in the rows beside those pins. These
 are every flop that drives inputs of one macro only (write data, mask,
 address, enables) and every flop that captures a macro output. A register
 that feeds several macros (the queue addresses and read enable, the set
 loader's write data, address and write enable) cannot stand at all of
 them, so each group of its pins within 100 um along the edge gets a buffer
-of its own at the pin edge when the driver is more than 120 um away.
+of its own at the pin edge when the driver is more than 120 um away. Each
+hold repair applies the same rule again, since a hold buffer becomes the
+driver of the pins it serves.
 
 No cell on a macro signal net may stand more than 150 um from the macro
 pin, measured from the driver of an input and from each load of an output.

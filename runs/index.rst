@@ -171,6 +171,15 @@ table describe the runs that decided something.
      - --
      - 0 router markers
      - --
+   * - V1
+     - f09a8cb
+     - side run to global route: register-port passage kept free, port buffers held at their pins
+     - +0.023
+     - 0
+     - -0.010
+     - 34, 39 after the reroute
+     - --
+     - --
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
@@ -662,8 +671,9 @@ passed the check, and the pin's slew passes, but the flow places repair
 buffers on macro nets without the bound. The second is the timing model:
 ``write_timing_model`` times each output driver on a lumped load, and on
 ``reg_rdata[22]`` it reads 27 ps (slow) and 29 ps (fast) less than the
-routed RC network, against the check's 10 ps. The reg outputs have 10.4 ns
-inside the block and use 2.0 ns. Both misses stand in ``signoff/pending``
+routed RC network, against the check's 10 ps; that reading was wrong, since
+the two differing port nets had been routed round the die (V1 below). The
+reg outputs have 10.4 ns inside the block and use 2.0 ns. Both misses stand in ``signoff/pending``
 and the README. The other own checks passed: ``check_macro_inputs``,
 ``sim_four_state``, ``sim_scan_shift`` (8 chains of 469, 470 and 133 flops,
 96 bits intact), ``check_gds_topmetal2``, ``report_eval_stages``,
@@ -674,6 +684,65 @@ the floorplan check.
 the pending list of commit dd65352 (empty) and the ``runs/signoff.csv``
 that R6 had just written, printed SIGNOFF PASS with 30 checks passing, the
 record among them, in 12 min 49 s (DRC with the main rules only, 763 s).
+
+V1: the register-port passage, at global route
+----------------------------------------------
+
+R6's two own-check misses were read on its databases.
+
+The views miss was not the lumped load that the R6 record above names. Of
+the 33 register outputs, 31 match routed timing within 3 ps although their
+buffers stand up to 250 um from their pins; ``reg_rdata[22]`` and
+``reg_rdata[12]`` differ by 27 and 25 ps. In R6's routed DEF, each of these
+two port nets runs from its buffer south to y 580 um, west on Metal5 to the
+die's west edge, north on Metal4 and east along the north margin to its pin:
+some 4.3 mm, 0.59 and 0.56 pF in the view's SPEF (0.22 pF of it coupling
+between the two), where the other outputs carry about 0.06 pF. The detour
+was in the guides of the reroute before the first detailed route (routed.spef
+0.61 pF). At R6's global route, 156 nets crossed the strip between
+coefficient macro 1 and the core's east edge (171 Metal4 guides at
+y 1050 um), the only way from the register port's pins to the logic, since
+the front end's registers, their tie cells and the port buffers (45 flops,
+15 muxes, 80 buffers at placement) stood in it. The global route overflow
+was 130.
+
+The port buffers had moved too: placement left them 35 to 165 um from
+their pins (after the clock tree), and the legalizer after the first hold
+repair moved 127 cells by 40 to 185 um, most of them the north-east
+corner's tie cells and port buffers, as 42 hold buffers came into that
+corner: ``output8500`` (``reg_rdata[22]``) went from about 70 to 226 um.
+
+The floorplan miss: ``hold13825`` was inserted by the repair after the
+clock tree (``flow/repair.tcl``) and kept to the end; no later stage checks
+the SRAM pin distances.
+
+The changes (commit f09a8cb): a soft keep-out over that strip in
+``flow/floorplan.tcl``, like the second row's passages; port buffers set at
+their pins when made, and held FIRM through each later legalization
+(``flow/pin_cells.tcl``); after each hold repair, the pin-edge buffer rule
+of placement applied again to every SRAM input group.
+
+V1 ran the flow files of that commit (two comments were reworded before
+it was made) from synthesis to global route (``make route``, THREADS=8) in
+a side build folder, with R6's synthesized netlist:
+
+========================================== ========== ========= ===========
+stage (flow's own timing)                  setup WNS  hold WNS  notes
+========================================== ========== ========= ===========
+placement, estimated                       +0.331     -0.277    port buffers at most 84.8 um from their pins
+clock tree                                 -0.381     -0.646
+repair after the tree                      +0.084     +0.100    2 pin-edge buffers after hold repair
+global route, before repair                -0.148     -0.202    R6: -0.690 after repair
+global route, after repair                 +0.023     -0.010    overflow 34, 39 after the reroute
+========================================== ========== ========= ===========
+
+Only port buffers and 6 tie cells stand in the strip at placement, and 84
+nets cross it at y 1050 um. ``scripts/check_floorplan.tcl`` passes on V1's
+placed and globally routed databases (largest cell-to-pin distance 118.8 um
+at placement, 119.6 um at global route). Global route still sends some nets
+between the front channel and the middle band on long detours round the
+second row (the longest guides about 4.6 mm for 687 um of span); repair
+after detailed routing has met their timing in every run so far.
 
 Own checks on bad inputs
 ------------------------
