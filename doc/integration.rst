@@ -443,12 +443,13 @@ which turns the reference registers of the budgets into plain
 ``-reference_pin`` options. It sources nothing and reads alone on the
 netlist.
 
-The Liberty models and latency files are estimates in two ways. They reduce
-the block to its port arcs, so the chip sees no path inside it. Their
-parasitics come from the kit's extraction rules, which hold one nominal RC
-model, so both SPEF files carry the same wires and only the cells change
-with the corner, while the sign-off times the slow corner at maximum RC and
-the fast one at minimum RC.
+The Liberty models and latency files reduce the block to its port arcs, so
+the chip sees no path inside it. Their parasitics come from the kit's
+extraction rules, which hold one nominal RC model; as in the sign-off, the
+slow corner's SPEF scales its capacitance by 1.12 and the fast corner's by
+0.88 (the ``*C_UNIT`` line), and the wires' resistance is nominal in
+both. The standard cells are timed with the Liberty that the sign-off reads,
+that of the flow's platform for this kit.
 
 ``make views-check`` (``scripts/check_views.tcl``, results in
 ``build/checks/views/``) reads the views back as the chip will. It checks

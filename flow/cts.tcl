@@ -137,6 +137,67 @@ foreach pass {leaf mixed} {
 }
 summary "leaf buffers moved beside their sinks: $moved_leaves"
 
+# LEAVES ACROSS A MACRO
+# The builder can put sinks on both sides of a macro in one leaf cluster. In
+# run R7 clkbuf_5_7_0_subfield.stage_clk stood in the front channel beside
+# two of its sinks and drove two subfield flops in the middle band, some
+# 230 um away round queue macro 2: 202.9 ps of slew at their clock pins at
+# the typical corner, against 150 ps. Run R6 had 21 leaves with a sink over
+# 200 um away and none over the limit, so distance alone does not break it;
+# but no sink needs to hang so far from its leaf. Sinks more than 200 um from
+# their leaf buffer get a buffer of their own beside them, whose input wire
+# carries the distance instead.
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set far {}
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![tree_buffer [$driver getInst]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[tree_buffer [$iterm getInst]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $dx) + abs($y - $dy) > 200 * $dbu} {
+      lappend far [list $x $y $iterm]
+    } else {
+      incr near
+    }
+  }
+  if {!$leaf || $far eq "" || $near == 0} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach sink $far {
+    set sx [expr {$sx + [lindex $sink 0]}]
+    set sy [expr {$sy + [lindex $sink 1]}]
+  }
+  set loads [get_pins [lmap sink $far {string map {\\ {}} "[[[lindex $sink 2] getInst] getName]/[[[lindex $sink 2] getMTerm] getName]"}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {$sx / [llength $far] / double($dbu)}] [expr {$sy / [llength $far] / double($dbu)}]] \
+    -buffer_name clock_split_$split_leaves
+  [[lindex $far 0 2] getNet] setSigType CLOCK
+  incr split_leaves
+}
+summary "leaf nets split across a macro: $split_leaves"
+
 global_connect
 estimate_parasitics -placement
 repair_clock_nets

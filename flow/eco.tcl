@@ -104,9 +104,11 @@ summary "eco: drivers resized for slew: $resized_for_slew, swaps undone: $undone
 
 # SETUP: on each path that misses 0.2 ns of setup slack at the slow corner,
 # each cell whose stage takes over 0.25 ns takes the next stronger size, for
-# up to four rounds. Sign-off's extraction read 0.108 ns less than the
-# flow's: +0.057 ns in the flow, -0.051 ns at sign-off, after an ECO to
-# 0.05 ns. A swap that lowers the slack through the cell or its drivers is
+# up to eight rounds. The flow now times with the sign-off's Liberty and
+# corner capacitance (flow/kit.tcl), and on run R7's final database it read
+# the sign-off's setup slack (-0.04 ns); R7's ECO, on the old timing, had
+# stopped at +0.055 ns with four rounds at most, and the route after it took
+# another 0.05 ns. A swap that lowers the slack through the cell or its drivers is
 # undone and not tried again: in run R4b a long-wire buffer on the set
 # loader's enable path grew from sg13g2_buf_2 to sg13g2_buf_16 over the
 # rounds, its input slowed the o21ai_1 before it, and setup went from +0.165
@@ -114,7 +116,7 @@ summary "eco: drivers resized for slew: $resized_for_slew, swaps undone: $undone
 set resized_for_setup 0
 set undone_for_setup 0
 set kept_size [dict create]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.2]
   set chosen [dict create]
   foreach path $paths {

@@ -29,7 +29,7 @@ proc write_extracted_parasitics {spef} {
 
 proc read_parasitics {spef} {
   foreach corner $::corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 

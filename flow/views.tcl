@@ -152,13 +152,17 @@ rename driving_cell_held set_driving_cell
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit's extraction rules hold one RC model, so both corners' SPEF come
-# from the same wire model and differ only in name.
+# The kit's extraction rules hold one RC model. Each corner's SPEF is that
+# extraction with the capacitance unit scaled for the corner, as the
+# sign-off times it (flow/kit.tcl, wire capacitance by corner).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $views_dir/${design}_$step.spef
+  set nominal $views_dir/${design}_${step}_nominal.spef
+  write_spef $nominal
   file delete $design.totCap
+  file rename -force [corner_spef $nominal $step] $views_dir/${design}_$step.spef
+  file delete $nominal
   read_spef -corner $step $views_dir/${design}_$step.spef
   set parasitics "extracted"
 } else {
