@@ -180,6 +180,15 @@ table describe the runs that decided something.
      - 34, 39 after the reroute
      - --
      - --
+   * - R7
+     - f09a8cb
+     - make signoff from a clean checkout, --record: SIGNOFF FAIL (slack, clocks, LVS tool crash)
+     - -0.039 (sign-off)
+     - -0.07
+     - +0.036
+     - 34, 39 after the reroute
+     - 0 router markers, KLayout DRC clean
+     - --
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
@@ -743,6 +752,73 @@ at placement, 119.6 um at global route). Global route still sends some nets
 between the front channel and the middle band on long detours round the
 second row (the longest guides about 4.6 mm for 687 um of span); repair
 after detailed routing has met their timing in every run so far.
+
+R7: make signoff from a clean checkout, SIGNOFF FAIL
+----------------------------------------------------
+
+A clean clone of commit f09a8cb ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=R7`` from an empty build folder in 1 h 36 min. Up
+to global route it equalled V1.
+
+========================================== ========== ========= ===========
+stage (flow's own timing)                  setup WNS  hold WNS  notes
+========================================== ========== ========= ===========
+global route, after repair                 +0.023     -0.010    overflow 34, 39 after the reroute
+detailed route, extracted                  -0.714     -0.013    0 markers, 59 diodes (R6: -3.283)
+repair on extracted parasitics (estimate)  +0.011     +0.060    52 buffers, 104 cells resized
+routed again, extracted                    -0.249     +0.002    0 markers, 33 diodes
+ECO resizing (extracted, before routing)   +0.055     +0.002    13 cells, 4 swaps undone
+routed again after the ECO                 --         --        0 markers, 2 diodes
+========================================== ========== ========= ===========
+
+Every own check passed in this run, the two that R6 failed among them:
+``check_floorplan`` (45 items; the largest cell-to-pin distance on an SRAM
+net within the bound), the views check (every item), ``check_macro_inputs``,
+``sim_four_state``, ``sim_scan_shift``, ``check_gds_topmetal2``,
+``report_eval_stages`` (spread 1.162 ns against 1.825 ns) and
+``write_clone_list``. In the slow view's SPEF no ``reg_*`` port net
+carries more than 0.02 pF (R6: 0.59 pF on ``reg_rdata[22]``). The sign-off
+printed SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.038997 ns (at least 0), subfield.shot[4]$_DFF_PN0_/Q
+                 to subfield.u_matrix.level[3].row[0][11]$_DFF_P_/D; 2 of 7362 endpoints miss, by 0.07 ns in all
+   FAIL  clocks  slew/func/typ_1p20V_25C: 202.9 ps (at most 150), subfield.u_matrix.level[3].row[0][21]$_DFF_P_/CLK;
+                 2 of 3420 pins over
+   ERROR lvs     run error magic exited with -11: Switching to BOX tool.
+   SIGNOFF FAIL coconut_dcu (not signed off): 26 passed; failed: lvs, slack, clocks
+
+Hold was +0.036 ns at the fast corner, the port registers within 0.29 ns of
+the mean clock arrival, IR drop 0.12%, power 63.7 mW, DRC clean in 2,037 s.
+
+Setup. ``flow/final_report.tcl`` read +0.002 ns on R7's final database,
+where the sign-off read -0.039 ns. The sign-off extracts with the kit's
+rules at nominal, as the flow does (the two SPEF files are the same but for
+their header), and then times the slow corner with the capacitance unit
+scaled by 1.12 and the fast corner by 0.88. It also times the standard
+cells with the Liberty of the flow's platform (revision 0.1.3), where the
+flow read the kit's ``libs.ref`` copy (0.1.4), about 1.5% slower per cell:
+on R6's worst path the flow's launch path took 6.708 ns where the sign-off
+took 6.614 ns. The two errors offset in part. With the platform's Liberty
+and the scaled files, R7's final database read -0.04 ns of setup and
++0.04 ns of hold, the sign-off's figures. Commit f7c42f7 makes the flow time
+so throughout: per-corner capacitance in the estimates, per-corner SPEF
+files, and the platform's Liberty (``flow/kit.tcl``).
+
+Clock slew. The builder put two subfield flops of the middle band, at
+(644, 522) and (627, 518) um, in one leaf cluster with a flop and a dummy
+load of the front channel; the leaf buffer stood beside the latter, so its
+wire to the two went round queue macro 2. R7's tree had 10 leaves with a
+sink more than 200 um from its buffer (R6's: 21, none over the limit).
+Commit f7c42f7 gives such sinks a buffer of their own.
+
+LVS. Magic stopped with a segmentation fault as it started. R7 was run as
+``env -u HOME make signoff ...``, to mimic CI's empty home, and the kit's
+magic dereferences a null pointer when ``HOME`` is unset (``segfault at 0``
+in libc in the kernel log). With ``HOME`` set, or set but empty, it starts;
+the same extraction script on a copy of R7's GDS finished in 3 min 38 s with
+exit 0. The run of record is started with ``HOME`` set.
 
 Own checks on bad inputs
 ------------------------
