@@ -9,12 +9,12 @@ the south edge. The block contains seven SRAM macros. It routes signals on
 Metal1 to Metal5 and carries its supply pins on TopMetal1, and TopMetal2
 belongs to the chip.
 
-The figures below are those of run R6 (Runs, R6), a ``make signoff`` from a
-clean checkout of commit dd65352. The geometry and the view figures come
-from the views that R6 built from its final database, and the timing, IR and
-power figures from the sign-off report of R6. The sign-off command passed
-in R6 (SIGNOFF PASS, 29 checks), but two of our own checks failed in the
-same run (see Known weaknesses), so release 1.0 is not yet signed off.
+The figures below are those of run R9 (Runs, R9), a ``make signoff`` from a
+clean checkout of commit 981b8be. The geometry and the view figures come
+from the views that R9 built from its final database, and the timing, IR and
+power figures from the sign-off report of R9. The sign-off command printed
+SIGNOFF PASS in R9, and every own check passed in the same run, so release
+1.0 is signed off.
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ The die is 1701.00 x 1134.00 um, 1.5:1 and wide east to west, with its
 origin at the south-west corner. The outline is fixed (specification,
 Floorplan).
 
-Pins of run R6, read from the LEF:
+Pins of run R9, read from the LEF:
 
 .. list-table::
    :header-rows: 1
@@ -46,13 +46,13 @@ Pins of run R6, read from the LEF:
      - Metal3
      - 1
      - out
-     - y = 243.6
+     - y = 247.8
    * - ``dac_valid``, ``dac_data``
      - east
      - Metal3
      - 109
      - out
-     - y = 449.8 to 597.2
+     - y = 449.8 to 601.4
    * - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``,
        ``reg_addr``, ``reg_wdata``
      - north
@@ -71,13 +71,13 @@ Pins of run R6, read from the LEF:
      - Metal2
      - 12
      - in
-     - x = 1453.0 to 1458.2
+     - x = 1453.0 to 1525.9
    * - ``scan_out``
      - south
      - Metal2
      - 8
      - out
-     - x = 1458.7 to 1462.1
+     - x = 1457.8 to 1461.1
    * - ``VDD``, ``VSS``
      - over the die
      - TopMetal1
@@ -87,7 +87,7 @@ Pins of run R6, read from the LEF:
 
 Each signal pin is a 0.20 x 0.72 um rectangle reaching 0.72 um into the
 die. The pin placer (``flow/pins.tcl``) may also use Metal4 on the north and
-south edges. It used none in R6, but the layers and positions of a release
+south edges. It used none in R9, but the layers and positions of a release
 are those of the LEF handed over with it.
 
 The LEF obstructs Metal1 to Metal5 over the whole outline. TopMetal1 holds
@@ -114,36 +114,40 @@ mean clock arrival at our registers. ``make views`` writes that mean into
 edge at the pin on the views' parasitics. The sign-off measures the same
 mean with the constraints' ``sg13g2_buf_4`` driving the pin and on its
 extraction, at maximum RC for the slow corner and minimum RC for the fast.
-The figures of run R6, in ns:
+The figures of run R9, in ns:
 
 ========= ======== ================== ============== ==================
 clock     corner   latency file       sign-off       Liberty min, max
 ========= ======== ================== ============== ==================
-clk       slow     2.357              2.545          0.286, 2.723
-clk       fast     1.185              1.189          0.122, 1.426
-cfg_clk   slow     0.420              0.568          0.400, 0.442
-cfg_clk   fast     0.201              0.242          0.183, 0.220
+clk       slow     2.147              2.683          0.216, 2.922
+clk       fast     1.050              1.196          0.133, 1.549
+cfg_clk   slow     0.406              0.533          0.390, 0.422
+cfg_clk   fast     0.188              0.228          0.175, 0.203
 ========= ======== ================== ============== ==================
 
 The chip's tree must bring each clock to our pin earlier, by the latency
 file's figure at each corner, than to its own registers at the other end of
 our links. The port budgets below then hold as written. Our port registers
-lie within 0.480 ns (clk) and 0.014 ns (cfg_clk) of the mean at the slow
-corner (R6 sign-off, port skew). The Liberty models give the spread over all
+lie within 0.269 ns (clk) and 0.017 ns (cfg_clk) of the mean at the slow
+corner (R9 sign-off, port skew). The Liberty models give the spread over all
 clock pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. For clk
-the low end is the SRAMs, which take their clock early from buffers near
-the root of the tree, so a tool that balances to ``max_clock_tree_path``
-would aim 0.37 ns late at the slow corner (R6).
+the low end is the SRAMs, which take their clock early from buffers at the
+root of the tree, so a tool that balances to ``max_clock_tree_path``
+would aim 0.78 ns late at the slow corner (R9).
 
-The ``clk`` pin presents 0.058 pF at the slow corner and 0.063 pF at the
-fast corner (Liberty pin capacitance, R6), the inputs of the two
-``sg13g2_buf_16`` that it drives within 200 um of the pin and the wire to
-them. ``cfg_clk`` presents 0.06 pF. The latency file assumes a sharp edge at
-the pin. The sign-off's figure is larger mainly because it adds the delay of
-an ``sg13g2_buf_4`` on this load, and at the fast corner its minimum RC takes
-most of that back. The sign-off timed the block with that driver at each input,
-so the chip should drive ``clk`` from a buffer at least as strong, placed
-near the pin.
+The ``clk`` pin presents 0.471 pF at the slow corner and 0.399 pF at the
+fast corner (Liberty pin capacitance, R9). In R9 its net runs from the pin
+to seven buffers across the die, the farthest about 1 mm away: the root of
+the register tree, two other ``sg13g2_buf_16`` and four of the
+``sg13g2_buf_8`` that clock the SRAMs. ``cfg_clk`` presents
+0.056 pF (slow) and 0.050 pF (fast). The latency file assumes a sharp edge
+at the pin. The views are timed on the same scaled parasitics and cell
+Liberty as the sign-off, so the sign-off's figure is larger only by the
+``sg13g2_buf_4`` that it puts at the pin. Its delay and slower edge on this
+load add 0.536 ns (slow) and 0.146 ns (fast) to the mean arrival of clk,
+and 0.127 ns and 0.040 ns to that of cfg_clk. The sign-off timed the block
+with that driver at each input, so the chip should drive ``clk`` from a
+buffer at least as strong, placed near the pin.
 
 Port budgets, loads and drivers
 -------------------------------
@@ -230,9 +234,9 @@ The reset pins have only a bound to their synchronizers and no hold check.
 high in ``scan_shift``), so neither is timed, and the chip must change them
 with the clocks stopped.
 
-At the slow corner of run R6 the block uses 1.66 ns of the 4.18 ns from the
-shot pins to their registers, 1.48 ns of 4.18 ns from the clock to
-``shot_ready``, 1.25 ns of 3.43 ns from the clock to ``dac_*`` and 2.00 ns of
+At the slow corner of run R9 the block uses 1.61 ns of the 4.18 ns from the
+shot pins to their registers, 1.53 ns of 4.18 ns from the clock to
+``shot_ready``, 2.27 ns of 3.43 ns from the clock to ``dac_*`` and 0.92 ns of
 10.40 ns from the clock to ``reg_*`` (views check).
 
 Resets
@@ -286,13 +290,13 @@ Scan
 
 Eight chains are stitched by location after placement. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds all ``cfg_clk`` flops, and
-chains 0 to 6 divide the ``clk`` flops. The lengths of run R6 were:
+chains 0 to 6 divide the ``clk`` flops. The lengths of run R9 were:
 
 ============ ========= ==============
-chains       clock     flops (R6)
+chains       clock     flops (R9)
 ============ ========= ==============
-0, 2, 4      clk       469 each
-1, 3, 5, 6   clk       470 each
+0, 3         clk       469 each
+1, 2, 4 to 6 clk       470 each
 7            cfg_clk   133
 ============ ========= ==============
 
@@ -308,7 +312,7 @@ Supplies and IR drop
 --------------------
 
 The supply pins are the north-south TopMetal1 shapes of our grid, 24 for
-``VDD`` and 23 for ``VSS`` (R6 LEF):
+``VDD`` and 23 for ``VSS`` (R9 LEF):
 
 - 22 ``VDD`` straps centred at x = 53.94 + 75.6 k um and 21 ``VSS`` straps
   centred at x = 91.74 + 75.6 k um, each 3.6 um wide and running from
@@ -328,7 +332,7 @@ block, one ``VDD`` and one ``VSS`` in every 150 um, alternating, with
 south edge. Each strap joins through TopVia2 each TopMetal1 column of its
 net that it crosses. The sign-off feeds the rails only at those crossings,
 which ``scripts/feed_points.tcl`` writes into the ``[power]`` sources of the
-sign-off configuration. For the layout of run R6:
+sign-off configuration. For the layout of run R9:
 
 ==== ========================== ========================= ===========
 net  our TopMetal1 columns      chip straps crossing      feed points
@@ -343,7 +347,7 @@ and ``make signoff`` fails (``feed-points-check``) when they no longer match
 the final one. Where the chip's TopMetal2 lines are wider than 5 um and run
 side by side for over 50 um, the kit's TM2.bR asks 5 um between them. We add
 no TopMetal2 shape to that check (``scripts/check_gds_topmetal2.py``, passed
-in R6).
+in R9).
 
 The specification's static drop limit of 3% per rail (36 mV at the typical
 1.20 V) covers the path from the bump to the cell, and the drops of chip and
@@ -353,15 +357,15 @@ holds it to the whole 3%. What the block does not use is left to the chip's
 bumps and TopMetal2 grid down to our pins:
 
 ===== ===================== ====================== ======================
-rail  block, R6 sign-off    share of the 3%        left to the chip
+rail  block, R9 sign-off    share of the 3%        left to the chip
 ===== ===================== ====================== ======================
-VDD   1.58 mV               0.13%                  2.87% (34.4 mV)
-VSS   1.24 mV               0.10%                  2.90% (34.8 mV)
+VDD   1.24 mV               0.10%                  2.90% (34.8 mV)
+VSS   1.41 mV               0.12%                  2.88% (34.6 mV)
 ===== ===================== ====================== ======================
 
-Over the same workload the block draws 64.2 mW at the typical corner (R6
+Over the same workload the block draws 63.7 mW at the typical corner (R9
 sign-off, power), about 53 mA at 1.20 V, of which the SRAMs take 11.0 mW and
-the clock network 19.3 mW. The activity comes from a simulation without cell
+the clock network 19.0 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 SRAM macros
@@ -462,14 +466,10 @@ only and nothing on TopMetal2. At each corner the latency file must lie
 within 5 ps of the routed mean, and each port arc of the model within
 10 ps of routed timing and within its budget. ``make signoff`` runs it too.
 
-On the views that R6 built from its final database 45 of the 47 items
-passed. The clock-to-output arcs of ``reg_ack`` and ``reg_rdata`` failed at
-both corners: at ``reg_rdata[22]`` the model reads 0.027 ns (slow) and
-0.029 ns (fast) less than routed timing, against the check's 0.010 ns.
-``write_timing_model`` evaluates each output driver on a lumped load, so the
-model is 27 to 29 ps optimistic on that port. The arcs of the shot and
-``dac_*`` ports lie within 8 ps of routed timing, and every port group is
-within its budget.
+On the views that R9 built from its final database all 47 items passed.
+At both corners the latency files match the routed mean, the port arcs of
+the models lie within 3 ps of routed timing, and every port group is within
+its budget.
 
 ``make gds`` writes ``build/flow/m9/final.gds`` from the routed DEF with the
 kit's cell layouts and the SRAM layouts merged (``flow/stream.py``). The
@@ -478,10 +478,10 @@ sign-off's DRC and LVS run on that file.
 Release
 -------
 
-Release 1.0 is commit dd65352, built by run R6 (Runs, R6), and consists of
-these files from that run's final database. Of these the repository commits
-only ``runs/signoff.csv``, and ``make signoff`` builds them all from a clean
-checkout.
+Release 1.0 is commit 981b8be, built by run R9 (Runs, R9), and
+consists of these files from that run's final database. Of these the
+repository commits only ``runs/signoff.csv``, and ``make signoff`` builds
+them all from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -511,19 +511,6 @@ checkout.
 Known weaknesses
 ----------------
 
-- The timing models are 27 ps (slow) and 29 ps (fast) optimistic on the
-  clock-to-output arc of ``reg_rdata[22]``, where the views check allows
-  0.010 ns, because ``write_timing_model`` evaluates each output driver on a
-  lumped load, and the port buffer of ``reg_rdata[22]`` stands about 226 um
-  from its pin. The ``reg_*`` outputs use 2.00 ns of their 10.4 ns inside the
-  block, so our side keeps its budget. A chip that times its side of these
-  ports from the model should allow 0.03 ns more.
-- One repair buffer stands beyond the specification's 150 um from an SRAM
-  pin (specification, Floorplan), so our floorplan check fails on the final
-  database of R6. The hold buffer ``hold13825``, which repair inserted on the
-  set-loader address net shared by both coefficient macros, stands 182.7 um
-  from ``A_ADDR[3]`` of ``set_loader.macro[1]``. The pin's slew passes (the
-  worst SRAM input slew is 0.458 ns at the slow corner, against 0.595 ns).
 - Routing only the changed nets once stopped the router with DRT-1010 at
   macro pins and ports. The cause was ours: the databases that it read had
   been written after an extraction in their session (Runs, E1). The flow
@@ -532,7 +519,13 @@ Known weaknesses
   12 minutes at 4 threads (run E1). The flow's own ECO stage still resizes
   cells only, and after repair and after the ECO the design is routed again
   in detail from scratch.
-- Four scan chains end on pipeline flops without reset, so ``scan_out`` is
+- Every scan chain of R9 ends on a flop without reset, so ``scan_out`` is
   unknown after reset in functional mode.
-- The timing models and latency files rest on nominal RC (see Hand-off
-  views).
+- The ``clk`` pin drives seven buffers over up to about 1 mm of wire
+  (0.47 pF at the slow corner), since the clock-net repair after the tree
+  left part of the net unbuffered. A chip driver weaker than the assumed
+  ``sg13g2_buf_4`` would add more than the 0.536 ns above to our insertion
+  delay.
+- The timing models and latency files scale only the wires' capacitance
+  for each corner, as the sign-off does, and take their resistance at
+  nominal (see Hand-off views).

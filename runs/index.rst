@@ -189,6 +189,24 @@ table describe the runs that decided something.
      - 34, 39 after the reroute
      - 0 router markers, KLayout DRC clean
      - --
+   * - R8
+     - f7c42f7
+     - make signoff from a clean checkout, --record: SIGNOFF FAIL (LVS tool crash alone)
+     - +0.244 (sign-off)
+     - 0
+     - +0.050
+     - 24, 25 after the reroute
+     - 0 router markers, KLayout DRC clean
+     - 584,563 placed
+   * - R9
+     - 981b8be
+     - make signoff from a clean checkout, --record: SIGNOFF PASS, every own check passed (release 1.0)
+     - +0.244 (sign-off)
+     - 0
+     - +0.050
+     - 24, 25 after the reroute
+     - 0 router markers, KLayout DRC and LVS clean
+     - 584,563 placed
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
@@ -819,6 +837,86 @@ magic dereferences a null pointer when ``HOME`` is unset (``segfault at 0``
 in libc in the kernel log). With ``HOME`` set, or set but empty, it starts;
 the same extraction script on a copy of R7's GDS finished in 3 min 38 s with
 exit 0. The run of record is started with ``HOME`` set.
+
+R8: the flow timed as the sign-off, LVS crash
+---------------------------------------------
+
+A clean clone of commit f7c42f7 ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=R8``, again as ``env -u HOME``, in 1 h 46 min.
+The flow now reads the sign-off's Liberty and scales capacitance per corner.
+On R8's final database ``flow/final_report.tcl`` read +0.244 ns of setup,
+the sign-off's figure, and +0.077 ns of hold, 0.027 ns more than the
+sign-off on its worst hold path (an input port path).
+
+========================================== ========== ========= ===========
+stage (flow's own timing)                  setup WNS  hold WNS  notes
+========================================== ========== ========= ===========
+placement, estimated                       +0.353     -0.276    2 registers cloned
+clock tree                                 -0.516     -0.522    12 leaves split, 144 leaf buffers moved
+repair after the tree                      +0.093     +0.100    652 hold buffers, 3 pin-edge buffers
+global route, after repair                 -0.340     +0.015    overflow 24, 25 after the reroute
+detailed route, extracted                  -1.270     +0.082    0 markers, 70 diodes
+repair on extracted parasitics (estimate)  +0.083     +0.082    45 buffers
+routed again, extracted                    +0.216     +0.074    0 markers, 23 diodes
+ECO resizing                               +0.216     +0.074    no cell below 0.2 ns to resize
+routed again after the ECO                 --         --        0 markers, 2 diodes
+========================================== ========== ========= ===========
+
+The sign-off read +0.244 ns of setup at the slow corner and +0.050 ns of
+hold at the fast corner, 117.6 ps of clock-pin slew at typical, port
+registers within 0.27 ns of the mean arrival, and passed every check but
+one:
+
+.. code-block:: text
+
+   ERROR lvs  run error magic exited with -11: Switching to BOX tool.
+   SIGNOFF FAIL coconut_dcu (not signed off): 28 passed; failed: lvs
+
+This is the crash of R7, from the unset ``HOME`` (R7 above). Every own check
+passed. R9 repeats the run with ``HOME`` set.
+
+R9: make signoff from a clean checkout, SIGNOFF PASS
+----------------------------------------------------
+
+A clean clone of commit 981b8be (the flow of f7c42f7, with records and the
+pending list changed) ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record
+RUN=R9`` from an empty build folder, with ``HOME`` set, in 1 h 42 min. Its
+flow equalled R8's: the final databases and DEF are the same file, byte for
+byte. The sign-off printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1869 s
+   PASS  lvs          13 of 13 items passed, 683 s
+   SIGNOFF PASS coconut_dcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at the slow corner is +0.244 ns (``reg_bank.command_addr[2]`` to
+``reg_bank.bank_rdata[5]``), hold at the fast corner +0.050 ns
+(``shot_data[46]`` to ``shot_queue.data_in[46]``), scan shift +6.308 ns.
+Every clock pin is within 150 ps at typical (worst 117.6 ps), the port
+registers within 0.27 ns (``clk``) and 0.017 ns (``cfg_clk``) of the mean
+clock arrival, the worst SRAM input slew 0.468 ns against 0.595 ns, IR drop
+0.10% on VDD and 0.12% on VSS, power 63.7 mW. Every own check passed:
+
+.. code-block:: text
+
+   PASS check_floorplan: 45 items, die 1701.00 x 1134.00 um, utilization 55.81%, chains 469/470/470/469/470/470/470/133
+   PASS check_macro_inputs: none with an asynchronous reset or set; 204 flops drive 1712 macro input bits, ...
+   PASS sim_four_state: 554 samples of shot_ready, dac_valid, reg_ack over 200 cycles after reset ...
+   PASS sim_scan_shift: 8 chains of 469 470 470 469 470 470 470 133 flops each return 96 bits intact ...
+   PASS check_gds_topmetal2: 0 shapes on TopMetal2 (GDS layer 134, every datatype) in coconut_dcu
+   views check: every item passed
+   PASS report_eval_stages: slowest level1_first 6.070 ns, fastest level3_first 5.223 ns, spread 0.847 ns ...
+   PASS write_clone_list: 4 copies listed, 685 registers timed placed and routed
+   make signoff: sign-off command and own checks passed
+
+Against R3 (+0.132 ns, +0.076 ns) setup is 0.112 ns better and hold
+0.026 ns worse.
+
+``signoff run signoff/coconut_dcu.toml --release`` on the same build, with
+the ``runs/signoff.csv`` that R9 had just written, printed ``SIGNOFF PASS
+coconut_dcu: 30 passed`` (the record among them) in 12 min 23 s, with DRC on
+the main rules alone (738 s), as a release of over 10,000 cells runs it.
 
 Own checks on bad inputs
 ------------------------

@@ -9,16 +9,16 @@ coconut_dcu,bench_queue_highest_occupancy,256
 coconut_dcu,bench_shots_per_kcycle,500
 coconut_dcu,bench_workload_end_ns,252883
 coconut_dcu,bench_workload_start_ns,195140
-coconut_dcu,cell_area_um2,590509
+coconut_dcu,cell_area_um2,584563
 coconut_dcu,core_area_um2,1.73811e+06
 coconut_dcu,die_area_um2,1.92893e+06
 coconut_dcu,excepted_endpoints,1180
 coconut_dcu,exceptions,13
-coconut_dcu,hold_slack_ns,0.078953
+coconut_dcu,hold_slack_ns,0.05003
 coconut_dcu,max_delays_ns,67.3
 coconut_dcu,period_ns,7.3
-coconut_dcu,power_mw,64.17
-coconut_dcu,setup_slack_ns,0.05695
+coconut_dcu,power_mw,63.6834
+coconut_dcu,setup_slack_ns,0.243852
 coconut_dcu,synth_cells,30131
-coconut_dcu,timed_endpoints,15543
-coconut_dcu,wire_length_um,2.03885e+06
+coconut_dcu,timed_endpoints,15548
+coconut_dcu,wire_length_um,1.99531e+06
