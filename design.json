@@ -69,7 +69,8 @@
       "+test=reset_both +seed=8",
       "+test=extremes +seed=9",
       "+test=vectors",
-      "+test=reset_cfg +seed=17 +slow_clk_ns=16"
+      "+test=reset_cfg +seed=17 +slow_clk_ns=16",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

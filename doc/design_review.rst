@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was worked
 as a concrete failing case. The fix is in the specification and the RTL,
 and the last column names the bench run (``+test=NAME``) or script that
-covers it. A second reading of the plan added R-1 and R-2.
+covers it. A second reading of the plan added R-1 and R-2, and the mutants
+that survived the release 1.0 bench added R-3 and R-4.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,31 @@ covers it. A second reading of the plan added R-1 and R-2.
        end keeps ``reg_ack`` high until the compute side's acknowledge has
        fallen.
      - ``reset_clk``: write A, ``rst_n`` pulse, write B, read back both
+   * - R-3
+     - The interface notes bounded neither the time from ``reg_req`` to the
+       start of a transfer nor the length of an access. A front end whose
+       gap counter wraps through zero delays every start by up to three
+       ``cfg_clk`` cycles, and a register bank that sends reserved slot 6
+       of rows 2 and 3 to the set loader lengthens those accesses, and both
+       passed every run.
+     - minor
+     - The interface notes give the start, the acknowledge edge of each
+       kind of access, the issue slot of a table access and the fall of
+       ``reg_ack``, in both clocks. The RTL is unchanged.
+     - Every run: ``reg_req`` to ``reg_ack`` and the fall of ``reg_ack``
+       against the bounds; ``regs``: the issue slot of eight table reads
+       in the shot stream
+   * - R-4
+     - In test mode ``rst_n`` drives the compute domain's resets straight
+       from the pin, which scan test relies on. No run raised
+       ``test_mode``, so a compute domain held in reset whenever
+       ``test_mode`` is high (the scan select of the reset synchronizer
+       stuck at 0) passed every run.
+     - moderate
+     - The interface notes state what the resets do in test mode. The RTL
+       is unchanged.
+     - ``test_mode``: ``rst_n`` for one ``clk`` edge with shots queued,
+       ports and status cleared, ``shot_ready`` at the first edge after the
+       release, first shot in 13 cycles, ``cfg_rst_n`` with an access in
+       the first cycle after it; the same run on the final netlist in
+       gatesim

@@ -136,14 +136,69 @@ The block works as follows:
   internal request. It keeps ``reg_ack`` high until ``reg_req`` is low and
   the compute side's acknowledge has fallen.
 
-``reg_ack`` therefore falls within 4 ``clk`` and 4 ``cfg_clk`` cycles after
-it rose, or 2 ``cfg_clk`` cycles after ``reg_req`` falls, whichever is later.
-``reg_rdata`` is valid only while ``reg_ack`` is high. A transfer takes the
-two synchronizers, the access and the wait described below, so its length
-depends on the address and on the shot traffic. If the synchronized request
-falls before the compute side acknowledges, which happens only when
+``reg_rdata`` is valid only while ``reg_ack`` is high. If the synchronized
+request falls before the compute side acknowledges, which happens only when
 ``cfg_rst_n`` cuts a transfer, the compute side finishes the access without
 an acknowledge and treats the next request as a new transfer.
+
+Register port timing
+--------------------
+
+A transfer takes the two synchronizers and the access, so its length depends
+on the address and, for a coefficient, on the set loader. Below, ``cfg_clk``
+edges are counted from the edge that first samples ``reg_req`` high (edge 0),
+and ``clk`` edges from the first ``clk`` edge after the front end starts
+(edge 1). The clocks are asynchronous, so an event at ``clk`` edge a is
+taken by the first ``cfg_clk`` edge after it, which lies floor((a - 1) r) + 1
+to floor(a r) + 1 ``cfg_clk`` cycles after the start, with r the ``clk``
+period over the ``cfg_clk`` period (0.365 at 137 and 50 MHz).
+
+- The front end starts at ``cfg_clk`` edge 1. After ``cfg_rst_n`` it starts
+  no earlier than the fourth ``cfg_clk`` edge after the first edge at which
+  ``cfg_rst_n`` is high (the second in test mode), because the reset
+  synchronizer and the two-cycle gap come first. Between transfers there is
+  no further wait: a request first sampled at the edge after ``reg_ack``
+  falls starts at the next edge.
+- The compute side's synchronizer takes the request at ``clk`` edges 1 and 2,
+  and the compute side copies the held command at edge 3.
+- The compute side raises its acknowledge at the ``clk`` edge a of the table
+  below. A shaping or settling access takes the next issue slot S (the queue
+  read edge of a shot) at ``clk`` edge 6 to 5 + C, where C is 2 with nine
+  multipliers and 3 with six. With the queue non-empty the slot shows at the
+  ports as one missing ``dac_valid`` 10 cycles after S.
+- The acknowledge passes the two-flop synchronizer, and ``reg_ack`` rises two
+  ``cfg_clk`` edges after the first edge that follows it.
+
+============================ ======= ============================== ===========
+access                       ``clk`` ``reg_req`` to ``reg_ack``,    at 137 and
+                             edge a  ``cfg_clk`` edges              50 MHz
+============================ ======= ============================== ===========
+identification, status,      5       4 + floor(4 r) to              5
+count, unmapped address,             4 + floor(5 r)
+reserved slot
+coefficient, set loader idle 10      4 + floor(9 r) to              7
+                                     4 + floor(10 r)
+shaping or settling entry    13 to   4 + floor(12 r) to             8 to 9
+                             12 + C  4 + floor((12 + C) r)
+============================ ======= ============================== ===========
+
+A coefficient access is issued in the first cycle in which the set loader
+reads no row, and each row read (four per field, and four again after a
+restart) delays it by one ``clk`` cycle. While fields of two shots follow each
+other at the full rate the loader reads in every cycle, so a coefficient
+access then has no upper bound.
+
+``reg_ack`` falls 3 + floor(2 r) to 3 + floor(3 r) ``cfg_clk`` edges after
+the edge at which it rose (3 to 4 at 137 and 50 MHz). The front end drops its
+internal request at that edge, and the compute side drops its acknowledge at
+the third ``clk`` edge after it. If ``reg_req`` is still high then,
+``reg_ack`` falls at the edge after the one that first samples ``reg_req``
+low.
+
+These times hold for a transfer during which neither reset is asserted, that
+starts after the compute side has left reset, and that does not follow a
+transfer cut by ``cfg_rst_n``, whose access the compute side may still be
+finishing.
 
 Where requests meet
 -------------------
@@ -270,9 +325,20 @@ low              cycles (80 ns)      request falls. Four ``cfg_clk`` cycles
                                      two-flop reset synchronizer.
 ================ =================== =======================================
 
+In test mode (``test_mode`` high) both synchronizers are bypassed and each
+reset pin drives its domain directly. The asynchronously reset flops clear at
+once and the others at the first edge of their clock while the pin is low, so
+an ``rst_n`` pulse that contains one rising edge of ``clk`` is enough.
+``cfg_rst_n`` keeps its minimum length, which the compute side needs to see
+the request fall. ``shot_ready`` first rises at the first ``clk`` edge after
+``rst_n`` rises. Because the synchronous reset then comes straight from the
+pin, ``rst_n`` can meet a table or coefficient write inside a macro's sampling
+window (design review, R-1), so a tester asserts it with the register port
+idle. ``test_mode`` changes only while both resets are asserted.
+
 The bench runs ``reset_clk``, ``reset_cfg`` and ``reset_both`` apply the
 resets at these lengths, alone and together, in mid-traffic and in each
-cycle of a register transfer.
+cycle of a register transfer, and ``test_mode`` applies them in test mode.
 
 Performance
 -----------

@@ -17,12 +17,28 @@ module coconut_dcu_tb;
   localparam int EMPTY_QUEUE_LATENCY = 13;  // transfer into an empty queue to dac_data
   localparam int READ_TO_OUTPUT = 10;       // queue read to dac_data
   localparam int READY_RISE_EDGE = 5;       // first rise of shot_ready after rst_n rises
+  localparam int READY_RISE_EDGE_TEST = 1;  // the same in test mode
   localparam int ONE_SHOT_FIELD_RATE = (MULTIPLIERS == 6) ? 200 : 250;
   localparam int TRANSFER_CYCLES = 44;      // reg_req rising to reg_ack falling, in clk cycles
   localparam int TRANSFER_CFG_CYCLES = 15;
   localparam int TRANSFER_DONE = 0;
   localparam int TRANSFER_CUT = 1;
   localparam int STALL_LIMIT = 3000;
+
+  // REGISTER PORT TIMING
+  // cfg_clk edges are counted from the one that first samples reg_req high,
+  // clk edges from the first after the front end starts.
+  localparam int START_EDGE = 1;                  // front end starts
+  localparam int START_AFTER_CFG_RESET = 4;       // earliest start, from the first edge after cfg_rst_n rises
+  localparam int START_AFTER_CFG_RESET_TEST = 2;
+  localparam int ACK_EDGE_DIRECT = 5;             // compute side acknowledges, no macro access
+  localparam int ACK_EDGE_COEFFICIENT = 10;       // set loader idle
+  localparam int ACK_EDGE_TABLE = 13;             // up to CYCLES_PER_SHOT - 1 later
+  localparam int SLOT_EDGE_TABLE = 6;             // queue read edge that a table access takes, same spread
+  localparam int ACK_RETURN = 2;                  // ack synchronizer to reg_ack
+  localparam int ACK_FALL_EDGE = 3;               // compute acknowledge falls, from reg_ack rising
+  localparam int COMPUTE_RESET_GUARD = 8;         // clk cycles after rst_n rises
+  localparam int LOADER_QUIET = 20;               // clk cycles after a link transfer
   localparam real CFG_PERIOD = 20.0;
   localparam real CFG_PHASE = 8.2842712;    // 20 (sqrt 2 - 1), so the clocks never line up
 
@@ -165,12 +181,32 @@ module coconut_dcu_tb;
   bit previous_ack = 1'b0;
   int compute_reset_cfg_cycles = 0;
   longint cfg_sample = 0;
-  longint ack_rise_sample = 0;
-  longint req_fall_sample = 0;
   bit previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
   bit register_activity_on = 1'b0;
   bit register_activity_done = 1'b1;
+  bit previous_cfg_rst_n = 1'b0;
+  longint cfg_release_sample = 0;
+  bit cfg_release_test_mode = 1'b0;
+  realtime compute_release_time = 0;
+  longint last_accept_cycle = 0;
+
+  // TRANSFER TIMING
+  longint request_sample = 0;
+  longint start_sample = 0;
+  longint start_cycle = 0;
+  register_kind_t timing_kind = REGISTER_ID;
+  bit timing_clean = 1'b0;                  // no reset near the transfer
+  bit timing_after_cut = 1'b0;              // the compute side may still finish a transfer that cfg_rst_n cut
+  bit timing_bounded = 1'b0;
+  bit timing_loader_idle = 1'b0;
+  longint ack_rise_edge = 0;
+  bit fall_clean = 1'b0;
+  bit fall_request_low = 1'b0;
+  longint fall_request_edge = 0;
+  bit fall_late_reported = 1'b0;
+  longint table_start_log[$];
+  int timed_transfers = 0;
 
   // RANDOM NUMBERS
   function automatic logic [63:0] random64();
@@ -198,8 +234,8 @@ module coconut_dcu_tb;
   endfunction
 
   task automatic finish_bench();
-    $display("%0d shots checked, %0d register transfers, the longest %0d clk cycles", delivered_total,
-             request_count, longest_transfer);
+    $display("%0d shots checked, %0d register transfers, %0d of them timed, the longest %0d clk cycles",
+             delivered_total, request_count, timed_transfers, longest_transfer);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -248,6 +284,8 @@ module coconut_dcu_tb;
 
   always @(negedge rst_n) begin
     clear_compute_state();
+    timing_clean = 1'b0;
+    fall_clean = 1'b0;
     if (trace) $display("trace %0t cycle %0d: rst_n falls", $realtime, cycle);
   end
 
@@ -258,6 +296,9 @@ module coconut_dcu_tb;
   bit reset_drives_zero = 1'b0;
 
   always @(negedge cfg_rst_n) begin
+    if (reg_req) timing_after_cut = 1'b1;
+    timing_clean = 1'b0;
+    fall_clean = 1'b0;
     reg_req = 1'b0;
     if (reset_drives_zero) begin
       reg_write = 1'b0;
@@ -338,6 +379,7 @@ module coconut_dcu_tb;
     expected_t item;
     offer_pending = 1'b0;
     transfers_total++;
+    last_accept_cycle = cycle;
     transfer_cycle_log.push_back(cycle);
     if (trace) $display("trace %0t cycle %0d: %s %0d", $realtime, cycle, offer.marker ? "marker" : "shot",
                         offer.marker ? int'(offer.data[5:0]) : int'(shots_accepted));
@@ -367,6 +409,11 @@ module coconut_dcu_tb;
     end
   endfunction
 
+  // Test mode takes the reset synchronizers out of the path.
+  function automatic int ready_rise_edge();
+    return test_mode ? READY_RISE_EDGE_TEST : READY_RISE_EDGE;
+  endfunction
+
   // COMPUTE DOMAIN MONITOR
   always @(posedge clk) begin
     cycle++;
@@ -391,13 +438,13 @@ module coconut_dcu_tb;
       // shot_ready first rises at a fixed edge after rst_n rises
       if (!rst_n) begin
         edges_since_release = 0;
-      end else if (edges_since_release <= READY_RISE_EDGE) begin
+      end else if (edges_since_release <= ready_rise_edge()) begin
         edges_since_release++;
-        if (edges_since_release <= READY_RISE_EDGE && shot_ready)
+        if (edges_since_release <= ready_rise_edge() && shot_ready)
           report_error($sformatf("shot_ready high after edge %0d of rst_n released, first expected at edge %0d",
-                                 edges_since_release - 1, READY_RISE_EDGE));
-        if (edges_since_release == READY_RISE_EDGE + 1 && !shot_ready)
-          report_error($sformatf("shot_ready not high after edge %0d of rst_n released", READY_RISE_EDGE));
+                                 edges_since_release - 1, ready_rise_edge()));
+        if (edges_since_release == ready_rise_edge() + 1 && !shot_ready)
+          report_error($sformatf("shot_ready not high after edge %0d of rst_n released", ready_rise_edge()));
       end
 
       if (shot_valid && shot_ready === 1'b1) accept_offer();
@@ -452,8 +499,11 @@ module coconut_dcu_tb;
 
   // SCAN INPUTS
   // Functional operation holds test_mode, scan_en and scan_in at 0 throughout.
+  // Only the test_mode run raises test_mode, and only while both resets are low.
+  bit test_mode_allowed = 1'b0;
+
   always @(posedge clk or posedge cfg_clk) begin
-    if (test_mode !== 1'b0 || scan_en !== 1'b0 || scan_in !== '0)
+    if ((test_mode !== 1'b0 && !test_mode_allowed) || scan_en !== 1'b0 || scan_in !== '0)
       report_error($sformatf("test_mode %b, scan_en %b, scan_in %b: not held at 0", test_mode, scan_en, scan_in));
   end
 
@@ -470,6 +520,10 @@ module coconut_dcu_tb;
 
   // REGISTER PORT MONITOR
   always @(posedge cfg_clk) begin
+    if (cfg_rst_n && !previous_cfg_rst_n) begin
+      cfg_release_sample = cfg_sample;
+      cfg_release_test_mode = test_mode;
+    end
     if (cfg_checks) begin
       if (!cfg_rst_n) begin
         if (reg_ack) report_error("reg_ack high during cfg_rst_n");
@@ -480,13 +534,7 @@ module coconut_dcu_tb;
           report_error("reg_ack fell with reg_req high");
         if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
           report_error("reg_rdata changed while reg_ack was high");
-
-        // reg_ack falls within 4 clk and 4 cfg_clk cycles after it rose, or 2 cfg_clk cycles after reg_req falls
-        if (reg_ack && !previous_ack) ack_rise_sample = cfg_sample;
-        if (!reg_req && previous_req) req_fall_sample = cfg_sample;
-        if (reg_ack && !reg_req && rst_n && !compute_reset_in_transfer &&
-            cfg_sample > ack_rise_sample + 7 && cfg_sample > req_fall_sample + 3)
-          report_error("reg_ack still high after the time the handshake allows");
+        transfer_timing();
       end
     end
     compute_reset_cfg_cycles = rst_n ? 0 : compute_reset_cfg_cycles + 1;
@@ -494,7 +542,97 @@ module coconut_dcu_tb;
     previous_ack = reg_ack;
     previous_req = reg_req;
     previous_rdata = reg_rdata;
+    previous_cfg_rst_n = cfg_rst_n;
   end
+
+  always @(posedge rst_n) compute_release_time = $realtime;
+
+  // TRANSFER TIMING
+  // The monitor samples before the edge's updates, so an output seen at edge N
+  // was driven at edge N - 1.
+  function automatic longint cfg_edges_after(input int clk_edge);
+    return longint'(ACK_RETURN + 1) + longint'($floor(real'(clk_edge) * clock_period / CFG_PERIOD));
+  endfunction
+
+  function automatic longint latest(input longint a, input longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void check_ack_rise(input longint rise_edge);
+    longint low;
+    longint high;
+    longint taken;
+    case (timing_kind)
+      REGISTER_SHAPING, REGISTER_SETTLE: begin
+        low = cfg_edges_after(ACK_EDGE_TABLE - 1);
+        high = cfg_edges_after(ACK_EDGE_TABLE + CYCLES_PER_SHOT - 1);
+      end
+      REGISTER_COEFFICIENT: begin
+        low = cfg_edges_after(ACK_EDGE_COEFFICIENT - 1);
+        high = timing_loader_idle ? cfg_edges_after(ACK_EDGE_COEFFICIENT) : -1;
+      end
+      default: begin
+        low = cfg_edges_after(ACK_EDGE_DIRECT - 1);
+        high = cfg_edges_after(ACK_EDGE_DIRECT);
+      end
+    endcase
+    if (!timing_bounded) high = -1;
+    taken = rise_edge - start_sample;
+    timed_transfers++;
+    if (taken < low || (high >= 0 && taken > high))
+      report_error($sformatf("reg_ack rose %0d cfg_clk edges after reg_req was sampled (start at edge %0d), %0d to %s expected for %s",
+                             rise_edge - request_sample, start_sample - request_sample,
+                             low + start_sample - request_sample,
+                             (high >= 0) ? $sformatf("%0d", high + start_sample - request_sample) : "any",
+                             timing_kind.name()));
+    if (trace) $display("trace %0t: %s reg_req to reg_ack %0d cfg_clk edges", $realtime, timing_kind.name(),
+                        rise_edge - request_sample);
+    if (timing_bounded && (timing_kind == REGISTER_SHAPING || timing_kind == REGISTER_SETTLE))
+      table_start_log.push_back(start_cycle);
+  endfunction
+
+  task automatic transfer_timing();
+    longint fall_low;
+    longint fall_high;
+
+    // reg_req to reg_ack
+    if (reg_req && !previous_req) begin
+      request_sample = cfg_sample;
+      start_sample = latest(cfg_sample + START_EDGE, cfg_release_sample +
+                            (cfg_release_test_mode ? START_AFTER_CFG_RESET_TEST : START_AFTER_CFG_RESET));
+      timing_kind = register_kind(reg_addr);
+      timing_clean = rst_n && ($realtime - compute_release_time > COMPUTE_RESET_GUARD * clock_period);
+      timing_bounded = !timing_after_cut;
+      timing_after_cut = 1'b0;
+      timing_loader_idle = !traffic_present() && cycle > last_accept_cycle + LOADER_QUIET;
+    end
+    if (cfg_sample == start_sample) start_cycle = cycle;
+    if (reg_ack && !previous_ack) begin
+      ack_rise_edge = cfg_sample - 1;
+      fall_clean = timing_clean;
+      fall_request_low = 1'b0;
+      fall_late_reported = 1'b0;
+      if (timing_clean) check_ack_rise(cfg_sample - 1);
+    end
+
+    // reg_ack high to low
+    if (!reg_req && previous_req && reg_ack) begin
+      fall_request_low = 1'b1;
+      fall_request_edge = cfg_sample;
+    end
+    if (fall_clean && fall_request_low && rst_n) begin
+      fall_low = latest(ack_rise_edge + cfg_edges_after(ACK_FALL_EDGE - 1), fall_request_edge + 1);
+      fall_high = latest(ack_rise_edge + cfg_edges_after(ACK_FALL_EDGE), fall_request_edge + 1);
+      if (!reg_ack && previous_ack && cfg_sample - 1 < fall_low)
+        report_error($sformatf("reg_ack fell %0d cfg_clk edges after it rose, at least %0d expected",
+                               cfg_sample - 1 - ack_rise_edge, fall_low - ack_rise_edge));
+      if (reg_ack && cfg_sample - 1 > fall_high && !fall_late_reported) begin
+        report_error($sformatf("reg_ack still high %0d cfg_clk edges after it rose, low by %0d expected",
+                               cfg_sample - 1 - ack_rise_edge, fall_high - ack_rise_edge));
+        fall_late_reported = 1'b1;
+      end
+    end
+  endtask
 
   // STIMULUS
   function automatic void push_item(input bit marker, input logic [79:0] data, input int gap);
@@ -1159,6 +1297,29 @@ module coconut_dcu_tb;
     end
   endfunction
 
+  // A table access takes the issue slot of a shot, which leaves a gap of one
+  // slot in dac_valid, READ_TO_OUTPUT cycles after the slot.
+  function automatic void check_table_slots(input int log_first, input int output_first);
+    longint low;
+    longint high;
+    longint missing;
+    bit found;
+    for (int entry = log_first; entry < table_start_log.size(); entry++) begin
+      low = table_start_log[entry] + SLOT_EDGE_TABLE + READ_TO_OUTPUT + 1;
+      high = low + CYCLES_PER_SHOT - 1;
+      found = 1'b0;
+      for (int index = output_first; index + 1 < output_cycle_log.size(); index++) begin
+        missing = output_cycle_log[index] + CYCLES_PER_SHOT;
+        if (output_cycle_log[index + 1] - output_cycle_log[index] == 2 * CYCLES_PER_SHOT &&
+            missing >= low && missing <= high)
+          found = 1'b1;
+      end
+      if (!found)
+        report_error($sformatf("no issue slot of the table access that started at cycle %0d between clk edges %0d and %0d after it",
+                               table_start_log[entry], SLOT_EDGE_TABLE, SLOT_EDGE_TABLE + CYCLES_PER_SHOT - 1));
+    end
+  endfunction
+
   // WORKLOAD
   task automatic test_workload();
     int first;
@@ -1429,6 +1590,7 @@ module coconut_dcu_tb;
   task automatic test_regs();
     int first;
     int last;
+    int slots_first;
     logic [11:0] unmapped [$];
     logic [11:0] address;
     logic [31:0] data;
@@ -1496,9 +1658,13 @@ module coconut_dcu_tb;
     last = int'(delivered_total) - 1;
     check_spacing(first, last, "register accesses that take no issue slot");
     first = int'(delivered_total);
+    slots_first = table_start_log.size();
     for (int operation = 0; operation < 8; operation++) register_check(12'h100 + 12'(random_range(0, 511)));
     repeat (40) @(posedge clk);
     last = int'(delivered_total) - 1;
+    if (table_start_log.size() - slots_first != 8)
+      report_error($sformatf("%0d of 8 table reads had their timing checked", table_start_log.size() - slots_first));
+    check_table_slots(slots_first, first);
     if (output_cycle_log[last] - output_cycle_log[first] != (last - first + 8) * CYCLES_PER_SHOT)
       report_error($sformatf("8 table reads cost %0d cycles, 8 issue slots of %0d cycles expected",
                              output_cycle_log[last] - output_cycle_log[first] - (last - first) * CYCLES_PER_SHOT,
@@ -2060,6 +2226,105 @@ module coconut_dcu_tb;
     for (int slot = 0; slot < 128; slot++) register_check(coefficient_address(6 + slot / 32, (slot / 8) % 4, slot % 8));
   endtask
 
+  // TEST MODE
+  // A tester changes test_mode with both resets asserted. The configuration
+  // reset is released last, and a read follows at once, so that the front
+  // end's start after its reset is timed in the new mode.
+  task automatic switch_test_mode(input bit value);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge cfg_clk);
+    test_mode = value;
+    repeat (RESET_CYCLES) @(negedge cfg_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (COMPUTE_RESET_GUARD + 4) @(negedge clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    register_check(12'h000);
+    check_status_idle();
+  endtask
+
+  // Asserted between clk edges, for exactly one rising edge, which is all that
+  // the pin needs when it drives both resets.
+  task automatic pulse_test_reset();
+    @(negedge clk);
+    #(clock_period * real'(random_range(5, 40)) / 100.0);
+    rst_n = 1'b0;
+    #(clock_period / 100.0);
+    if (shot_ready !== 1'b0 || dac_valid !== 1'b0 || dac_data !== '0)
+      report_error($sformatf("rst_n in test mode: shot_ready %b, dac_valid %b, dac_data %s, all zero expected at once",
+                             shot_ready, dac_valid, (dac_data === '0) ? "zero" : "not zero"));
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] data;
+    cycle_limit = 150000;
+    test_mode_allowed = 1'b1;
+    initialize_tables();
+    load_random_sets(0, 6);
+    traffic_sets = 64'h3E;
+    traffic_field_min = 2;
+    traffic_field_max = 12;
+    traffic_gap_percent = 20;
+
+    // functional traffic, then into test mode
+    traffic_on = 1'b1;
+    repeat (600) @(posedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    switch_test_mode(1'b1);
+
+    // rst_n with the queue holding shots, then the state it leaves
+    for (int repeat_index = 0; repeat_index < 6; repeat_index++) begin
+      traffic_on = 1'b1;
+      repeat (random_range(300, 600)) @(posedge clk);
+      traffic_on = 1'b0;
+      while (stimulus_queue.size() > 0 || offer_pending || offer_loaded) @(posedge clk);
+      pulse_test_reset();
+      check_status_idle();
+      push_random_shot(0);
+      wait_idle();
+      if (last_latency != EMPTY_QUEUE_LATENCY)
+        report_error($sformatf("the first shot after rst_n in test mode took %0d cycles, %0d expected", last_latency,
+                               EMPTY_QUEUE_LATENCY));
+    end
+
+    // a read waits through rst_n and is performed after it
+    traffic_on = 1'b1;
+    fork
+      pulse_compute_reset(20);
+      begin
+        repeat (3) @(negedge clk);
+        register_check(12'h200 + 12'(random_range(0, 255)));
+      end
+    join
+
+    // cfg_rst_n, and an access in the first cycle after it
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      repeat (random_range(30, 200)) @(posedge clk);
+      pulse_cfg_reset(RESET_CYCLES);
+      register_check(12'h100 + 12'(random_range(0, 511)));
+      register_check(12'h001);
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // back to functional operation, where the synchronizers take the release again
+    switch_test_mode(1'b0);
+    traffic_on = 1'b1;
+    repeat (400) @(posedge clk);
+    pulse_compute_reset(RESET_CYCLES);
+    repeat (400) @(posedge clk);
+    traffic_on = 1'b0;
+    wait_idle();
+    register_read_complete(12'h002, data);
+    check_status_idle();
+  endtask
+
   // EXTREMES
   task automatic walk_steps(input bit on_x, input bit on_y);
     int steps [$];
@@ -2335,7 +2600,8 @@ module coconut_dcu_tb;
     foreach (coefficient_model[i]) coefficient_model[i] = '0;
     $display("test %s, seed %0d, clk period %0.3f ns, %0d multipliers", test_name, seed, clock_period,
              MULTIPLIERS);
-    $display("test_mode, scan_en and scan_in held at 0, checked at every edge of clk and cfg_clk");
+    if (test_name == "test_mode") $display("scan_en and scan_in held at 0, checked at every edge of clk and cfg_clk");
+    else $display("test_mode, scan_en and scan_in held at 0, checked at every edge of clk and cfg_clk");
     fork
       run_compute_clock();
       run_cfg_clock();
@@ -2352,6 +2618,7 @@ module coconut_dcu_tb;
       "reset_both": test_reset_both();
       "extremes": test_extremes();
       "vectors": test_vectors();
+      "test_mode": test_test_mode();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
