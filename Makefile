@@ -189,19 +189,58 @@ ci-flow: $(BUILD_DIR)/place.odb
 	bash scripts/sim_four_state.sh $(BUILD_DIR)/synth.v $(CI_DIR)/four_state
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out $(CI_DIR)/early
 
+# CLOCK-ROOT ECO
+# Release 1.1 is release 1.0's routed database with one buffer at the clk
+# pin, placed and routed on a copy of that database without moving a cell.
+ECO_DIR := build/eco
+ECO_RUN := ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_DIR)/start.odb ECO_SPEF=$(BUILD_DIR)/final.spef $(FLOW_ENV) $(OPENROAD)
+
+.PHONY: eco
+
+eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.png
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef eco/clock_root.tcl eco/report.tcl flow/kit.tcl flow/route_steps.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
+	cp $(BUILD_DIR)/final.odb $(ECO_DIR)/start.odb
+	$(ECO_RUN) eco/clock_root.tcl > $(ECO_DIR)/clock_root.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/clock_root.log; exit 1; }
+	@grep "clock_root:" $(ECO_DIR)/clock_root.summary.txt
+	$(ECO_RUN) eco/report.tcl > $(ECO_DIR)/report.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/report.log; exit 1; }
+	@grep "WNS" $(ECO_DIR)/eco.summary.txt
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(ECO_DIR)/eco.def $@ coconut_dcu > $(ECO_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/stream.log; exit 1; }
+	@tail -1 $(ECO_DIR)/stream.log
+
+# The root nets, the new buffer and its loads over the macro outlines
+$(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb eco/picture.py
+	$(PYTHON_EXE) eco/picture.py $(ECO_DIR)/eco.def $@ > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+
 # HAND-OFF VIEWS
-# LEF, Liberty at both corners, netlists, SPEF and SDC of the routed block.
-# VIEWS_DB may name an earlier database for trials; the views for the chip
-# come from final.odb.
-VIEWS_DIR := build/views
-VIEWS_DB ?= $(BUILD_DIR)/final.odb
+# LEF, Liberty at both corners, netlists, SPEF and SDC of the routed block,
+# for release 1.1 (the ECO's database) in build/views, and with RELEASE=1.0
+# from release 1.0's final database in build/views-1.0.
+RELEASE ?= 1.1
+RELEASE_DB_1.0 := $(BUILD_DIR)/final.odb
+RELEASE_DB_1.1 := $(ECO_DIR)/eco.odb
+RELEASE_GDS_1.0 := $(BUILD_DIR)/final.gds
+RELEASE_GDS_1.1 := $(ECO_DIR)/eco.gds
+RELEASE_VIEWS_1.0 := build/views-1.0
+RELEASE_VIEWS_1.1 := build/views
+RELEASE_CONFIG_1.0 := signoff/coconut_dcu.toml
+RELEASE_CONFIG_1.1 := signoff/coconut_dcu_eco.toml
+VIEWS_DIR := $(RELEASE_VIEWS_$(RELEASE))
+VIEWS_DB := $(RELEASE_DB_$(RELEASE))
 VIEWS_THREADS ?= 4
-VIEWS_RUN := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) SDC_FUNC=$(SDC_FUNC) SDC_SCAN_SHIFT=$(SDC_SHIFT) \
-  THREADS=$(VIEWS_THREADS) TMPDIR=/tmp openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl
 VIEWS_FILES := coconut_dcu.lef coconut_dcu.v coconut_dcu_power.v \
   $(foreach corner,slow fast,coconut_dcu_$(corner).lib coconut_dcu_$(corner).spef clock_latency_$(corner).txt) \
   coconut_dcu_func.sdc coconut_dcu_scan_shift.sdc
-VIEWS_CHECK_DIR := build/checks/views
+VIEWS_CHECK_DIR = build/checks/views-$(RELEASE)
 
 .PHONY: views views-check feed-points feed-points-check signoff
 
@@ -209,22 +248,28 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 	@cat $(VIEWS_DIR)/clock_latency_*.txt
 	@ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/coconut_dcu.lef $(VIEWS_DIR)/coconut_dcu.v $(VIEWS_DIR)/coconut_dcu_power.v &: $(VIEWS_DB) flow/views.tcl flow/kit.tcl
-	@mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=abstract $(VIEWS_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+# views_rules: views folder, database
+define views_rules
+$(1)/coconut_dcu.lef $(1)/coconut_dcu.v $(1)/coconut_dcu_power.v &: $(2) flow/views.tcl flow/kit.tcl
+	@mkdir -p $(1)
+	VIEWS_STEP=abstract VIEWS_DB=$(2) VIEWS_DIR=$(1) $$(VIEWS_RUN) > $(1)/abstract.log 2>&1 \
+	  || { tail -20 $(1)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/coconut_dcu_%.lib $(VIEWS_DIR)/coconut_dcu_%.spef $(VIEWS_DIR)/clock_latency_%.txt: $(VIEWS_DB) flow/views.tcl flow/kit.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	VIEWS_STEP=$* $(VIEWS_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+$(1)/coconut_dcu_%.lib $(1)/coconut_dcu_%.spef $(1)/clock_latency_%.txt: $(2) flow/views.tcl flow/kit.tcl $$(SDC_FILES)
+	@mkdir -p $(1)
+	VIEWS_STEP=$$* VIEWS_DB=$(2) VIEWS_DIR=$(1) $$(VIEWS_RUN) > $(1)/$$*.log 2>&1 \
+	  || { tail -20 $(1)/$$*.log; exit 1; }
 
 # One SDC per mode, written back by write_sdc from the routed database with
 # its SPEF, so that it sources nothing and reads alone.
-$(VIEWS_DIR)/coconut_dcu_%.sdc: $(VIEWS_DB) flow/views.tcl flow/kit.tcl $(SDC_FILES) \
-  $(VIEWS_DIR)/coconut_dcu_slow.spef $(VIEWS_DIR)/coconut_dcu_fast.spef
-	VIEWS_STEP=$* $(VIEWS_RUN) > $(VIEWS_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+$(1)/coconut_dcu_%.sdc: $(2) flow/views.tcl flow/kit.tcl $$(SDC_FILES) $(1)/coconut_dcu_slow.spef $(1)/coconut_dcu_fast.spef
+	VIEWS_STEP=$$* VIEWS_DB=$(2) VIEWS_DIR=$(1) $$(VIEWS_RUN) > $(1)/$$*.log 2>&1 \
+	  || { tail -20 $(1)/$$*.log; exit 1; }
+endef
+
+VIEWS_RUN = SDC_FUNC=$(SDC_FUNC) SDC_SCAN_SHIFT=$(SDC_SHIFT) THREADS=$(VIEWS_THREADS) TMPDIR=/tmp \
+  openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl
+$(foreach release,1.0 1.1,$(eval $(call views_rules,$(RELEASE_VIEWS_$(release)),$(RELEASE_DB_$(release)))))
 
 # The views read back as the chip will read them: the LEF and each Liberty
 # model linked in a wrapper, each SDC alone on the netlist, and the models'
@@ -237,52 +282,83 @@ views-check: views
 # IR FEED POINTS
 # The [power] sources in the sign-off configuration are generated from the
 # TopMetal1 straps of the database. feed-points rewrites them in place, and
-# feed-points-check fails when the committed list no longer matches.
+# feed-points-check fails when the committed list no longer matches. The
+# ECO leaves the grid as it was, so both releases share one list.
+FEED_CONFIG := signoff/coconut_dcu.common.toml
 FEED_DB ?= $(VIEWS_DB)
-FEED_RUN := FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
+FEED_RUN = FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
 
 feed-points: $(FEED_DB)
 	@mkdir -p $(VIEWS_DIR)
-	FEED_TOML=$(SIGNOFF_CONFIG) FEED_OUT=$(SIGNOFF_CONFIG) $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
+	FEED_TOML=$(FEED_CONFIG) FEED_OUT=$(FEED_CONFIG) $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/feed_points.log; exit 1; }
 	@grep '^feed points' $(VIEWS_DIR)/feed_points.log
 
 feed-points-check: $(FEED_DB)
 	@mkdir -p $(VIEWS_DIR)
-	FEED_TOML=$(SIGNOFF_CONFIG) FEED_OUT=$(VIEWS_DIR)/coconut_dcu.toml $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
+	FEED_TOML=$(FEED_CONFIG) FEED_OUT=$(VIEWS_DIR)/feed_points.toml $(FEED_RUN) > $(VIEWS_DIR)/feed_points.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/feed_points.log; exit 1; }
 	@grep '^feed points' $(VIEWS_DIR)/feed_points.log
-	@cmp -s $(SIGNOFF_CONFIG) $(VIEWS_DIR)/coconut_dcu.toml \
-	  || { diff $(SIGNOFF_CONFIG) $(VIEWS_DIR)/coconut_dcu.toml | head -20; \
-	       echo "FAIL feed points in $(SIGNOFF_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
+	@cmp -s $(FEED_CONFIG) $(VIEWS_DIR)/feed_points.toml \
+	  || { diff $(FEED_CONFIG) $(VIEWS_DIR)/feed_points.toml | head -20; \
+	       echo "FAIL feed points in $(FEED_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds the block to GDS, then runs the whole sign-off and the project's
-# own checks on the final layout. Every check runs, and the target fails
-# when any of them failed.
-SIGNOFF_DIR := build/checks/signoff
+# Rebuilds release 1.0 to GDS and release 1.1 by its ECO, then runs the
+# whole sign-off of both configurations side by side and the project's own
+# checks on each final layout. Every check runs, and the target fails when
+# any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 # RUN names the run in the generated stage table and clone list.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 RUN ?= $(shell git rev-parse --short HEAD)
-FINAL_NETLIST := $(VIEWS_DIR)/coconut_dcu.v
 
-signoff: $(BUILD_DIR)/final.gds views feed-points-check
-	@mkdir -p $(SIGNOFF_DIR)
+signoff: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	PLACED_ODB=$(BUILD_DIR)/final.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
+	for release in 1.0 1.1; do \
+	  $(MAKE) --no-print-directory views feed-points-check RELEASE=$$release || failed="$$failed views-$$release"; \
+	done; \
+	mkdir -p build/checks; \
+	signoff run $(RELEASE_CONFIG_1.0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.0.log 2>&1 & first=$$!; \
+	signoff run $(RELEASE_CONFIG_1.1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.1.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed signoff-1.0"; \
+	wait $$second || failed="$$failed signoff-1.1"; \
+	cat build/checks/signoff-1.0.log build/checks/signoff-1.1.log; \
+	for release in 1.0 1.1; do \
+	  $(MAKE) --no-print-directory own-checks RELEASE=$$release || failed="$$failed own-checks-$$release"; \
+	done; \
+	$(MAKE) --no-print-directory clock-root-check || failed="$$failed clock-root-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off of both releases and own checks passed"
+
+# OWN CHECKS
+# On one release's final layout, netlist and views, after its sign-off.
+OWN_DIR = build/checks/own-$(RELEASE)
+FINAL_NETLIST = $(VIEWS_DIR)/coconut_dcu.v
+
+.PHONY: own-checks clock-root-check
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; \
+	PLACED_ODB=$(VIEWS_DB) FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(FINAL_NETLIST) || failed="$$failed check_macro_inputs"; \
-	bash scripts/sim_four_state.sh $(FINAL_NETLIST) $(SIGNOFF_DIR)/four_state || failed="$$failed sim_four_state"; \
-	bash scripts/sim_scan_shift.sh $(FINAL_NETLIST) $(BUILD_DIR)/place.log $(SIGNOFF_DIR)/scan_shift || failed="$$failed sim_scan_shift"; \
-	$(PYTHON_EXE) scripts/check_gds_topmetal2.py $(BUILD_DIR)/final.gds || failed="$$failed check_gds_topmetal2"; \
-	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
-	ODB=$(BUILD_DIR)/final.odb SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
-	  STAGES_RST=$(SIGNOFF_DIR)/eval_stages.rst \
+	bash scripts/sim_four_state.sh $(FINAL_NETLIST) $(OWN_DIR)/four_state || failed="$$failed sim_four_state"; \
+	bash scripts/sim_scan_shift.sh $(FINAL_NETLIST) $(BUILD_DIR)/place.log $(OWN_DIR)/scan_shift || failed="$$failed sim_scan_shift"; \
+	$(PYTHON_EXE) scripts/check_gds_topmetal2.py $(RELEASE_GDS_$(RELEASE)) || failed="$$failed check_gds_topmetal2"; \
+	$(MAKE) --no-print-directory views-check RELEASE=$(RELEASE) || failed="$$failed views-check"; \
+	ODB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
+	  STAGES_RST=$(OWN_DIR)/eval_stages.rst \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/report_eval_stages.tcl || failed="$$failed report_eval_stages"; \
-	ODB=$(BUILD_DIR)/final.odb SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
-	  PLACED_ODB=$(BUILD_DIR)/place.odb CLONE_TXT=$(BUILD_DIR)/clone.txt CLONES_RST=$(SIGNOFF_DIR)/clones.rst \
+	ODB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
+	  PLACED_ODB=$(BUILD_DIR)/place.odb CLONE_TXT=$(BUILD_DIR)/clone.txt CLONES_RST=$(OWN_DIR)/clones.rst \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/write_clone_list.tcl || failed="$$failed write_clone_list"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: sign-off command and own checks passed"
+	if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE): failed:$$failed"; exit 1; fi; \
+	echo "own checks of release $(RELEASE) passed"
+
+# The ECO's own targets, from both releases' sign-off reports and views.
+clock-root-check:
+	python3 scripts/check_clock_root.py build/signoff/coconut_dcu/report.json build/signoff/coconut_dcu_eco/report.json \
+	  $(RELEASE_VIEWS_1.0) $(RELEASE_VIEWS_1.1)
