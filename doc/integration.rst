@@ -2,19 +2,24 @@ Coconut-DCU integration notes
 =============================
 
 Coconut-DCU (``coconut_dcu``) is a flat hard macro on IHP SG13G2, handed to
-the chip as release 1.0. Shot records enter on the west edge and corrected
+the chip as release 1.1. Shot records enter on the west edge and corrected
 shots leave on the east edge. The register port and its clock sit on the
 north edge, and the compute clock, the compute reset and the test ports on
 the south edge. The block contains seven SRAM macros. It routes signals on
 Metal1 to Metal5 and carries its supply pins on TopMetal1, and TopMetal2
 belongs to the chip.
 
-The figures below are those of run R9 (Runs, R9), a ``make signoff`` from a
-clean checkout of commit 981b8be. The geometry and the view figures come
-from the views that R9 built from its final database, and the timing, IR and
-power figures from the sign-off report of R9. The sign-off command printed
-SIGNOFF PASS in R9, and every own check passed in the same run, so release
-1.0 is signed off.
+Release 1.1 is release 1.0 with one clock buffer beside the ``clk`` pin,
+added by an ECO on release 1.0's final database (Clocks). Pins, outline,
+supplies and every other cell are those of release 1.0. The figures below
+are those of run R10 (Runs, clock-root ECO), a ``make signoff`` from a
+clean checkout of commit c784476 that built and signed off both releases.
+The geometry and the view figures come from the views that R10 built from
+release 1.1's database, and the timing, IR and power figures from the
+sign-off report of its configuration. The sign-off command printed SIGNOFF
+PASS for both releases in R10, every own check passed in the same run, and
+the release run of release 1.1's configuration passed too, so release 1.1
+is signed off.
 
 Outline and pins
 ----------------
@@ -23,7 +28,7 @@ The die is 1701.00 x 1134.00 um, 1.5:1 and wide east to west, with its
 origin at the south-west corner. The outline is fixed (specification,
 Floorplan).
 
-Pins of run R9, read from the LEF:
+Pins of run R10 (release 1.1, the same as release 1.0's), read from the LEF:
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +92,7 @@ Pins of run R9, read from the LEF:
 
 Each signal pin is a 0.20 x 0.72 um rectangle reaching 0.72 um into the
 die. The pin placer (``flow/pins.tcl``) may also use Metal4 on the north and
-south edges. It used none in R9, but the layers and positions of a release
+south edges. It used none in R9 and R10, but the layers and positions of a release
 are those of the LEF handed over with it.
 
 The LEF obstructs Metal1 to Metal5 over the whole outline. TopMetal1 holds
@@ -114,40 +119,49 @@ mean clock arrival at our registers. ``make views`` writes that mean into
 edge at the pin on the views' parasitics. The sign-off measures the same
 mean with the constraints' ``sg13g2_buf_4`` driving the pin and on its
 extraction, at maximum RC for the slow corner and minimum RC for the fast.
-The figures of run R9, in ns:
+The figures of release 1.1 (run R10), with release 1.0's (run R9) for
+comparison, in ns:
 
-========= ======== ================== ============== ==================
-clock     corner   latency file       sign-off       Liberty min, max
-========= ======== ================== ============== ==================
-clk       slow     2.147              2.683          0.216, 2.922
-clk       fast     1.050              1.196          0.133, 1.549
-cfg_clk   slow     0.406              0.533          0.390, 0.422
-cfg_clk   fast     0.188              0.228          0.175, 0.203
-========= ======== ================== ============== ==================
+========= ======== ============== ============== ============== ==============
+clock     corner   latency file   sign-off       Liberty min,   release 1.0:
+                                                 max            file, sign-off
+========= ======== ============== ============== ============== ==============
+clk       slow     2.300          2.362          0.341, 3.081   2.147, 2.683
+clk       fast     1.098          1.119          0.164, 1.600   1.050, 1.196
+cfg_clk   slow     0.406          0.533          0.390, 0.422   0.406, 0.533
+cfg_clk   fast     0.188          0.228          0.175, 0.203   0.188, 0.228
+========= ======== ============== ============== ============== ==============
 
 The chip's tree must bring each clock to our pin earlier, by the latency
 file's figure at each corner, than to its own registers at the other end of
 our links. The port budgets below then hold as written. Our port registers
-lie within 0.269 ns (clk) and 0.017 ns (cfg_clk) of the mean at the slow
-corner (R9 sign-off, port skew). The Liberty models give the spread over all
-clock pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. For clk
-the low end is the SRAMs, which take their clock early from buffers at the
-root of the tree, so a tool that balances to ``max_clock_tree_path``
-would aim 0.78 ns late at the slow corner (R9).
+lie within 0.339 ns (clk) and 0.017 ns (cfg_clk) of the mean at the slow
+corner (R10 sign-off, port skew). The Liberty models give the spread over
+all clock pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. For
+clk the low end is the SRAMs, which take their clock early from buffers at
+the root of the tree, so a tool that balances to ``max_clock_tree_path``
+would aim 0.78 ns late at the slow corner (R10).
 
-The ``clk`` pin presents 0.471 pF at the slow corner and 0.399 pF at the
-fast corner (Liberty pin capacitance, R9). In R9 its net runs from the pin
-to seven buffers across the die, the farthest about 1 mm away: the root of
-the register tree, two other ``sg13g2_buf_16`` and four of the
-``sg13g2_buf_8`` that clock the SRAMs. ``cfg_clk`` presents
-0.056 pF (slow) and 0.050 pF (fast). The latency file assumes a sharp edge
-at the pin. The views are timed on the same scaled parasitics and cell
-Liberty as the sign-off, so the sign-off's figure is larger only by the
-``sg13g2_buf_4`` that it puts at the pin. Its delay and slower edge on this
-load add 0.536 ns (slow) and 0.146 ns (fast) to the mean arrival of clk,
-and 0.127 ns and 0.040 ns to that of cfg_clk. The sign-off timed the block
-with that driver at each input, so the chip should drive ``clk`` from a
-buffer at least as strong, placed near the pin.
+The ``clk`` pin drives one ``sg13g2_buf_16`` (``clk_root_buffer``), which
+stands 60 um from the pin and drives the seven cells at the root of the
+tree over 2.2 mm of wire: the root of the register tree, two other
+``sg13g2_buf_16`` and four of the ``sg13g2_buf_8`` that clock the SRAMs.
+The pin presents 0.0235 pF at the slow corner and 0.0244 pF at the fast
+corner, and ``cfg_clk`` 0.056 pF and 0.050 pF (Liberty pin capacitance,
+R10). In release 1.0 the pin drove those seven cells itself and presented
+0.471 pF and 0.399 pF.
+
+The latency file assumes a sharp edge at the pin. The views are timed on
+the same scaled parasitics and cell Liberty as the sign-off, so the
+sign-off's figure is larger only by the ``sg13g2_buf_4`` that it puts at
+the pin. Its delay and slower edge on the buffer's input add 0.062 ns
+(slow) and 0.021 ns (fast) to the mean arrival of clk, and 0.127 ns and
+0.040 ns to that of cfg_clk. In release 1.0 they added 0.536 ns and
+0.146 ns to clk. Release 1.1's latency file is 0.153 ns (slow) and
+0.048 ns (fast) later than release 1.0's, by the new buffer, while the
+sign-off's mean arrival is 0.321 ns and 0.077 ns earlier. The sign-off
+timed the block with that driver at each input, so the chip should drive
+``clk`` from a buffer at least as strong, placed near the pin.
 
 Port budgets, loads and drivers
 -------------------------------
@@ -234,10 +248,11 @@ The reset pins have only a bound to their synchronizers and no hold check.
 high in ``scan_shift``), so neither is timed, and the chip must change them
 with the clocks stopped.
 
-At the slow corner of run R9 the block uses 1.61 ns of the 4.18 ns from the
-shot pins to their registers, 1.53 ns of 4.18 ns from the clock to
-``shot_ready``, 2.27 ns of 3.43 ns from the clock to ``dac_*`` and 0.92 ns of
-10.40 ns from the clock to ``reg_*`` (views check).
+At the slow corner of run R10 the block uses 1.61 ns of the 4.18 ns from the
+shot pins to their registers, 1.50 ns of 4.18 ns from the clock to
+``shot_ready``, 2.24 ns of 3.43 ns from the clock to ``dac_*`` and 0.92 ns of
+10.40 ns from the clock to ``reg_*`` (views check of release 1.1). Release
+1.0 used 1.61, 1.53, 2.27 and 0.92 ns.
 
 Resets
 ------
@@ -290,10 +305,10 @@ Scan
 
 Eight chains are stitched by location after placement. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds all ``cfg_clk`` flops, and
-chains 0 to 6 divide the ``clk`` flops. The lengths of run R9 were:
+chains 0 to 6 divide the ``clk`` flops. The lengths of runs R9 and R10 were:
 
 ============ ========= ==============
-chains       clock     flops (R9)
+chains       clock     flops (R10)
 ============ ========= ==============
 0, 3         clk       469 each
 1, 2, 4 to 6 clk       470 each
@@ -312,7 +327,7 @@ Supplies and IR drop
 --------------------
 
 The supply pins are the north-south TopMetal1 shapes of our grid, 24 for
-``VDD`` and 23 for ``VSS`` (R9 LEF):
+``VDD`` and 23 for ``VSS`` (R10 LEF):
 
 - 22 ``VDD`` straps centred at x = 53.94 + 75.6 k um and 21 ``VSS`` straps
   centred at x = 91.74 + 75.6 k um, each 3.6 um wide and running from
@@ -332,7 +347,8 @@ block, one ``VDD`` and one ``VSS`` in every 150 um, alternating, with
 south edge. Each strap joins through TopVia2 each TopMetal1 column of its
 net that it crosses. The sign-off feeds the rails only at those crossings,
 which ``scripts/feed_points.tcl`` writes into the ``[power]`` sources of the
-sign-off configuration. For the layout of run R9:
+sign-off configuration, in the part that both releases share. For the
+layout of run R10:
 
 ==== ========================== ========================= ===========
 net  our TopMetal1 columns      chip straps crossing      feed points
@@ -347,7 +363,7 @@ and ``make signoff`` fails (``feed-points-check``) when they no longer match
 the final one. Where the chip's TopMetal2 lines are wider than 5 um and run
 side by side for over 50 um, the kit's TM2.bR asks 5 um between them. We add
 no TopMetal2 shape to that check (``scripts/check_gds_topmetal2.py``, passed
-in R9).
+in R10 on both releases).
 
 The specification's static drop limit of 3% per rail (36 mV at the typical
 1.20 V) covers the path from the bump to the cell, and the drops of chip and
@@ -357,15 +373,15 @@ holds it to the whole 3%. What the block does not use is left to the chip's
 bumps and TopMetal2 grid down to our pins:
 
 ===== ===================== ====================== ======================
-rail  block, R9 sign-off    share of the 3%        left to the chip
+rail  block, R10 sign-off   share of the 3%        left to the chip
 ===== ===================== ====================== ======================
 VDD   1.24 mV               0.10%                  2.90% (34.8 mV)
 VSS   1.41 mV               0.12%                  2.88% (34.6 mV)
 ===== ===================== ====================== ======================
 
-Over the same workload the block draws 63.7 mW at the typical corner (R9
-sign-off, power), about 53 mA at 1.20 V, of which the SRAMs take 11.0 mW and
-the clock network 19.0 mW. The activity comes from a simulation without cell
+Over the same workload the block draws 63.8 mW at the typical corner (R10
+sign-off of release 1.1, power), about 53 mA at 1.20 V, of which the SRAMs
+take 11.0 mW and the clock network 19.1 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 SRAM macros
@@ -402,9 +418,10 @@ combine cells at -40 C with SRAMs at -55 C.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views/`` from
-``build/flow/m9/final.odb`` (``VIEWS_DB`` names another database for a
-trial). Each session is one run of ``flow/views.tcl`` on ``VIEWS_THREADS``
+``make views`` builds release 1.1's views into ``build/views/`` from the
+ECO's database ``build/eco/eco.odb``, and ``make views RELEASE=1.0``
+builds release 1.0's into ``build/views-1.0/`` from
+``build/flow/m9/final.odb``. Each session is one run of ``flow/views.tcl`` on ``VIEWS_THREADS``
 threads (4 unless set), and the first line of each file names the script
 and the database.
 
@@ -456,7 +473,7 @@ both. The standard cells are timed with the Liberty that the sign-off reads,
 that of the flow's platform for this kit.
 
 ``make views-check`` (``scripts/check_views.tcl``, results in
-``build/checks/views/``) reads the views back as the chip will. It checks
+``build/checks/views-1.1/``, or ``views-1.0`` with ``RELEASE=1.0``) reads the views back as the chip will. It checks
 that all files are present, that the netlist links on the kit's Liberty and
 the supply netlist has the same ports plus ``VDD`` and ``VSS``, and that
 each SDC reads alone on the netlist with both clocks. It links each Liberty
@@ -466,22 +483,26 @@ only and nothing on TopMetal2. At each corner the latency file must lie
 within 5 ps of the routed mean, and each port arc of the model within
 10 ps of routed timing and within its budget. ``make signoff`` runs it too.
 
-On the views that R9 built from its final database all 47 items passed.
+On the views that R10 built from release 1.1's database all 47 items
+passed, and so did the 47 on release 1.0's views.
 At both corners the latency files match the routed mean, the port arcs of
 the models lie within 3 ps of routed timing, and every port group is within
 its budget.
 
-``make gds`` writes ``build/flow/m9/final.gds`` from the routed DEF with the
+``make eco`` writes release 1.1's ``build/eco/eco.gds``, and ``make gds``
+release 1.0's ``build/flow/m9/final.gds``, each from its routed DEF with the
 kit's cell layouts and the SRAM layouts merged (``flow/stream.py``). The
-sign-off's DRC and LVS run on that file.
+sign-off's DRC and LVS run on those files.
 
 Release
 -------
 
-Release 1.0 is commit 981b8be, built by run R9 (Runs, R9), and
-consists of these files from that run's final database. Of these the
+Release 1.1 is commit c784476, built and signed off by run R10 (Runs,
+clock-root ECO). It consists of these files from the ECO's database. The
 repository commits only ``runs/signoff.csv``, and ``make signoff`` builds
-them all from a clean checkout.
+them all from a clean checkout. Release 1.0 (commit 981b8be, run R9) stays
+buildable: ``make gds`` and ``make views RELEASE=1.0`` give its files, and
+R10 rebuilt its final database byte for byte and signed it off again.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +510,8 @@ them all from a clean checkout.
 
    * - files
      - command
-   * - ``build/flow/m9/final.gds``
-     - ``make gds``
+   * - ``build/eco/eco.gds``
+     - ``make eco``
    * - ``build/views/coconut_dcu.lef``
      - ``make views``
    * - ``build/views/coconut_dcu_slow.lib``, ``build/views/coconut_dcu_fast.lib``
@@ -503,29 +524,24 @@ them all from a clean checkout.
      - ``make views``
    * - ``build/views/coconut_dcu_func.sdc``, ``build/views/coconut_dcu_scan_shift.sdc``
      - ``make views``
-   * - views check, printed, with its session logs in ``build/checks/views/``
+   * - views check, printed, with its session logs in ``build/checks/views-1.1/``
      - ``make views-check``
-   * - ``build/signoff/coconut_dcu/report.json``, ``runs/signoff.csv``
+   * - ``build/signoff/coconut_dcu_eco/report.json``, ``runs/signoff.csv``
      - ``make signoff SIGNOFF_ARGS=--record``
 
 Known weaknesses
 ----------------
 
-- Routing only the changed nets once stopped the router with DRT-1010 at
-  macro pins and ports. The cause was ours: the databases that it read had
-  been written after an extraction in their session (Runs, E1). The flow
-  now extracts only after writing a database, and an ECO that adds a buffer
-  routed incrementally on R3's ``final.odb`` with 0 markers in about
-  12 minutes at 4 threads (run E1). The flow's own ECO stage still resizes
-  cells only, and after repair and after the ECO the design is routed again
-  in detail from scratch.
-- Every scan chain of R9 ends on a flop without reset, so ``scan_out`` is
+- The flow's own ECO stage, frozen with release 1.0, resizes cells only,
+  and after repair and after that stage the design is routed again in
+  detail from scratch. Release 1.1's clock-root ECO routes only its two
+  nets, incrementally (Runs, clock-root ECO).
+- Every scan chain ends on a flop without reset, so ``scan_out`` is
   unknown after reset in functional mode.
-- The ``clk`` pin drives seven buffers over up to about 1 mm of wire
-  (0.47 pF at the slow corner), since the clock-net repair after the tree
-  left part of the net unbuffered. A chip driver weaker than the assumed
-  ``sg13g2_buf_4`` would add more than the 0.536 ns above to our insertion
-  delay.
+- The root net ``clk_root`` gives its far loads a 0.54 ns edge at the slow
+  corner, since one buffer drives its 2.2 mm of wire. The loads are buffers
+  that restore the edge, and the clock pins of the registers see at most
+  117.6 ps at typical, as in release 1.0.
 - The timing models and latency files scale only the wires' capacitance
   for each corner, as the sign-off does, and take their resistance at
   nominal (see Hand-off views).

@@ -507,19 +507,19 @@ trunk.
 
 In release 1.0 the ``clk`` pin itself drives the seven cells at the root
 of the tree: the register tree's root buffer, two other ``sg13g2_buf_16``
-and four ``sg13g2_buf_8`` that clock the SRAMs, the farthest about 1.1 mm
-from the pin along the route. The pin then presents 0.471 pF at the slow
+and four ``sg13g2_buf_8`` that clock the SRAMs, the farthest 1.19 mm from
+the pin in x plus y, over 2.4 mm of routed wire. The pin then presents 0.471 pF at the slow
 corner, and the chip's driver carries the whole root net. Release 1.1
 (``eco/clock_root.tcl``) puts one ``sg13g2_buf_16`` (``clk_root_buffer``)
 into the nearest run of fill cells, 60 um from the pin, and moves the seven
 loads onto its output (``clk_root``). We chose the cell from the load:
 
-- Its input is 0.016 pF, so with 14 um of wire the pin presents
+- Its input is 0.016 pF, so with the 68 um of wire to it the pin presents
   0.0235 pF (slow) and 0.0244 pF (fast), against 0.030 pF allowed.
-- ``clk_root`` carries 0.45 pF at the slow corner (0.37 pF of it wire),
-  well within the cell's 4.8 pF. Its output edge is 0.09 ns, and the
-  routed root net's resistance slows it to 0.54 ns at the farthest load
-  (``macro_clock_buffer_5``). With the constraints' ``sg13g2_buf_4`` at
+- ``clk_root`` carries 0.45 pF at the slow corner (0.37 pF of it in
+  2.2 mm of wire), well within the cell's 4.8 pF. Its output edge is
+  0.09 ns, and the routed root net's resistance slows it to 0.54 ns at
+  the farthest load (``macro_clock_buffer_5``). With the constraints' ``sg13g2_buf_4`` at
   the pin, release 1.0 had 0.73 to 0.96 ns at those seven inputs.
 - A two-level root would sharpen the far edges but add a second stage of
   delay to every clock path. The seven loads are buffers that restore the

@@ -207,6 +207,24 @@ table describe the runs that decided something.
      - 24, 25 after the reroute
      - 0 router markers, KLayout DRC and LVS clean
      - 584,563 placed
+   * - T1
+     - c784476
+     - clock-root ECO on R9's final database, incremental route, sign-off of the ECO's configuration without --record (runs/clock_root_eco.rst)
+     - +0.243 (sign-off)
+     - 0
+     - +0.057
+     - --
+     - 0 router markers, KLayout DRC and LVS clean
+     - 584,609 placed
+   * - R10
+     - c784476
+     - make signoff of both releases from a clean checkout, --record (runs/clock_root_eco.rst)
+     - +0.243 (sign-off, release 1.1)
+     - 0
+     - +0.057
+     - 24, 25 after the reroute
+     - 0 router markers, KLayout DRC and LVS clean
+     - 584,609 placed
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------

@@ -22,3 +22,26 @@ coconut_dcu,setup_slack_ns,0.243852
 coconut_dcu,synth_cells,30131
 coconut_dcu,timed_endpoints,15548
 coconut_dcu,wire_length_um,1.99531e+06
+coconut_dcu_eco,bench_cycles,34900
+coconut_dcu_eco,bench_field1_shots_per_kcycle,250
+coconut_dcu_eco,bench_field2_shots_per_kcycle,500
+coconut_dcu_eco,bench_field3_shots_per_kcycle,500
+coconut_dcu_eco,bench_field4_shots_per_kcycle,500
+coconut_dcu_eco,bench_input_to_output_cycles,13
+coconut_dcu_eco,bench_queue_highest_occupancy,256
+coconut_dcu_eco,bench_shots_per_kcycle,500
+coconut_dcu_eco,bench_workload_end_ns,252883
+coconut_dcu_eco,bench_workload_start_ns,195140
+coconut_dcu_eco,cell_area_um2,584609
+coconut_dcu_eco,core_area_um2,1.73811e+06
+coconut_dcu_eco,die_area_um2,1.92893e+06
+coconut_dcu_eco,excepted_endpoints,1180
+coconut_dcu_eco,exceptions,13
+coconut_dcu_eco,hold_slack_ns,0.057074
+coconut_dcu_eco,max_delays_ns,67.3
+coconut_dcu_eco,period_ns,7.3
+coconut_dcu_eco,power_mw,63.7791
+coconut_dcu_eco,setup_slack_ns,0.243241
+coconut_dcu_eco,synth_cells,30131
+coconut_dcu_eco,timed_endpoints,15548
+coconut_dcu_eco,wire_length_um,1.9952e+06
