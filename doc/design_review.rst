@@ -6,7 +6,8 @@ and saw only the requirements and the plan. Each finding below was worked
 as a concrete failing case. The fix is in the specification and the RTL,
 and the last column names the bench run (``+test=NAME``) or script that
 covers it. A second reading of the plan added R-1 and R-2, and the mutants
-that survived the release 1.0 bench added R-3 and R-4.
+that survived the release 1.0 bench added R-3 and R-4. R-5 is the change of
+function of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,20 @@ that survived the release 1.0 bench added R-3 and R-4.
        release, first shot in 13 cycles, ``cfg_rst_n`` with an access in
        the first cycle after it; the same run on the final netlist in
        gatesim
+   * - R-5
+     - Fields of two shots follow each other at the full rate, so the set
+       loader reads a row in every cycle. A coefficient read or write then
+       waits for as long as the stream lasts, ``reg_ack`` does not come, and
+       the configuration software cannot tell a slow access from a dead
+       port. Releases 1.0 and 1.1 behave so, and their bench never put an
+       access into such a stream.
+     - moderate
+     - Release 1.2: a waiting access takes the macros ahead of a load start
+       or a restart, and waits at most for the rest of a load in progress.
+       A restart that gives way is held for one cycle (``restart_held``).
+       The bound is in the interface notes (Register port timing).
+     - Release 1.2's bench: ``fieldrate`` followed by ``coef_stream`` in one
+       run, with accesses to the head set, the set being loaded and another
+       set and a restart among two-shot fields at the full rate; the
+       coefficient bound checked on every access of every run. The same run
+       fails on release 1.1's RTL.

@@ -178,15 +178,28 @@ count, unmapped address,             4 + floor(5 r)
 reserved slot
 coefficient, set loader idle 10      4 + floor(9 r) to              7
                                      4 + floor(10 r)
+coefficient, release 1.2,    10 to   4 + floor(9 r) to              7 to 8
+any shot stream              13      4 + floor(13 r)
 shaping or settling entry    13 to   4 + floor(12 r) to             8 to 9
                              12 + C  4 + floor((12 + C) r)
 ============================ ======= ============================== ===========
 
-A coefficient access is issued in the first cycle in which the set loader
-reads no row, and each row read (four per field, and four again after a
-restart) delays it by one ``clk`` cycle. While fields of two shots follow each
-other at the full rate the loader reads in every cycle, so a coefficient
-access then has no upper bound.
+In releases 1.0 and 1.1 a coefficient access is issued in the first cycle
+in which the set loader reads no row, and each row read (four per field, and
+four again after a restart) delays it by one ``clk`` cycle. While fields of
+two shots follow each other at the full rate the loader reads in every
+cycle, so a coefficient access then has no upper bound.
+
+In release 1.2 a waiting access is issued ahead of a load start or a
+restart, and only the rows still to be read of a load in progress come
+first. With the loader idle the access is issued in the cycle in which it
+is first seen, and a = 10. In the worst case the drivers hold row 0 of a
+load in that cycle and rows 1, 2 and 3 follow in the next three, so the
+access is issued three cycles late and a is 13. This holds for any stream,
+with a restart among the fields or a write to the set being loaded, since a
+restart that meets a waiting access gives way to it. The bound 4 + floor(13
+r) lies within that of a shaping or settling access, 4 + floor((12 + C) r),
+at both multiplier counts.
 
 ``reg_ack`` falls 3 + floor(2 r) to 3 + floor(3 r) ``cfg_clk`` edges after
 the edge at which it rose (3 to 4 at 137 and 50 MHz). The front end drops its

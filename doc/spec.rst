@@ -288,12 +288,25 @@ its set. A field of one shot makes the next
 tagged read wait, and the interface notes give the cost.
 
 Register access to the coefficient macros shares their port with the
-loader. An access is issued only in a cycle in which the loader issues no
-read, so the loader never waits. The access reaches the macro two edges
-after it is issued, and its completion is signalled four cycles after
-issue. With nine multipliers and fields of two shots back to back the
-loader reads in every cycle, so an access then waits for a field of three or
-more shots.
+loader. The access reaches the macro two edges after it is issued, and its
+completion is signalled four cycles after issue. In releases 1.0 and 1.1 an
+access is issued only in a cycle in which the loader issues no read, so the
+loader never waits. With nine multipliers and fields of two shots back to
+back the loader reads in every cycle, so an access then waits for a field of
+three or more shots, and for as long as such a stream lasts.
+
+In release 1.2 a waiting access (``coef_req`` high with no access in
+flight) takes the port ahead of a load start or a restart, but never
+between two row reads of a load. The reads of a load stay on consecutive
+cycles, because ``set_ready`` rises with the read of row 1 and the first
+copy of row 2 follows two edges later. An access therefore waits at most
+for rows 1 to 3 of a load in progress. The start or restart that gave way
+follows in the next cycle. A restart is held for that cycle in
+``restart_held``, since one of its causes (``list_head_replaced``) is high
+for one cycle only. Each access delays the loader by at most one cycle, and
+the next field's first shot by at most one issue slot, as a table access
+does. A write to the head's set still restarts its load, so a write that
+finishes before a field's first shot is read reaches that field.
 
 Register access to the shaping and settling tables takes an issue slot in
 place of a shot. Issue grants a pending table access the next slot S ahead
@@ -547,3 +560,28 @@ both clocks run at 40 ns.
 
 What each reset does at the ports, and the minimum reset lengths, are
 specified in the interface notes.
+
+Release 1.2
+-----------
+
+Release 1.2 bounds the coefficient access (Fields and set loading). Its RTL
+is the frozen RTL with ``eco/coef_bound.patch`` applied to a copy in the
+build folder (``make rtl-1.2``), and its layout is release 1.1's database
+with the change made as an ECO (``eco/coef_bound.tcl``). We carry the change
+as a patch and not as a parameter, because ``rtl/`` then stays byte for byte
+as frozen with the specification's limits, so release 1.0 still synthesizes
+and lays out exactly as in its run of record, and the patch itself is the
+diff against which the change is reviewed. The patch touches only
+``dcu_set_loader``:
+
+- ``access_wait`` (``coef_req`` and not ``access_busy``) blocks ``start``;
+- the new register ``restart_held`` takes ``restart & access_wait`` and is
+  ORed into ``restart``;
+- ``access_issue`` is ``access_wait`` without a row read;
+- one assertion checks that ``restart_held`` is only ever set while the load
+  is owned and its head is valid and not being popped, which is why it
+  needs no qualifier of its own in ``restart``.
+
+In the netlist the change is four gates, the register and its tie cell.
+The ECO puts ``restart_held`` into scan chain 6 after ``load_owned``, so
+that chain is one flop longer than in releases 1.0 and 1.1.
