@@ -167,20 +167,61 @@ cell-counts:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+# COEFFICIENT-BOUND RTL
+# Release 1.2's RTL is the frozen RTL with eco/coef_bound.patch applied to a
+# copy, and rtl/ stays as frozen. The patch was made against exactly this RTL,
+# so a hunk that needs fuzz or an offset fails.
+RTL_DIR_1.2 := build/rtl-1.2
+RTL_PATCH_1.2 := eco/coef_bound.patch
+RTL_FILES_1.2 := $(patsubst rtl/%,$(RTL_DIR_1.2)/%,$(RTL_FILES))
+SYNTH_DIR_1.2 := build/synth-1.2
+
+.PHONY: rtl-1.2 synth-1.2
+
+rtl-1.2: $(RTL_DIR_1.2)/patch.log
+synth-1.2: $(SYNTH_DIR_1.2)/synth.v
+
+$(RTL_DIR_1.2)/rtl.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) $(RTL_PATCH_1.2),)
+
+$(RTL_DIR_1.2)/patch.log: $(RTL_DIR_1.2)/rtl.stamp
+	rm -f $(RTL_DIR_1.2)/*.sv $(RTL_DIR_1.2)/*.orig $(RTL_DIR_1.2)/*.rej
+	cp rtl/*.sv $(RTL_DIR_1.2)/
+	cd $(RTL_DIR_1.2) && patch -p2 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	  < $(CURDIR)/$(RTL_PATCH_1.2) > patch.log 2>&1 || { cat patch.log; exit 1; }
+	@cat $@
+	@! grep -q offset $@ || { echo "FAIL $(RTL_PATCH_1.2) applies to rtl/ only with an offset"; exit 1; }
+
+# The patched RTL synthesised alone, the reference of release 1.2's
+# equivalence check
+$(SYNTH_DIR_1.2)/synth.stamp: $(RTL_DIR_1.2)/patch.log FORCE
+	$(call stamp,$(RTL_FILES_1.2) flow/synth.tcl,$(RTL_FILES_1.2) $(EVAL_MULTIPLIERS) $(CLOCK_PERIOD_NS))
+
+$(SYNTH_DIR_1.2)/synth.v: $(SYNTH_DIR_1.2)/synth.stamp
+	$(FLOW_ENV) BUILD_DIR=$(SYNTH_DIR_1.2) RTL_FILES="$(RTL_FILES_1.2)" yosys -c flow/synth.tcl \
+	  > $(SYNTH_DIR_1.2)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR_1.2)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR_1.2)/cell_count.txt
+
 # CONTINUOUS INTEGRATION
-# The function checks, the flow through placement with its own checks, and
-# the constraints held to the specification's limits on the placed database.
+# The function checks of the frozen RTL and of release 1.2's, the flow through
+# placement with its own checks, and the constraints held to the
+# specification's limits on the placed database.
 SIGNOFF_CONFIG := signoff/coconut_dcu.toml
+SIGNOFF_CONFIG_1.2 := signoff/coconut_dcu_bound.toml
 CI_DIR := build/ci
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-function-1.2 ci-flow
 
-ci: ci-function ci-flow
+ci: ci-function ci-function-1.2 ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	bash tb/run_variants.sh $(CI_DIR)/variants
 	python3 model/dcu_model.py --self-test
+
+ci-function-1.2: $(RTL_DIR_1.2)/patch.log
+	signoff run $(SIGNOFF_CONFIG_1.2) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-1.2
+	bash tb/run_patch_mutants.sh $(CI_DIR)/patch_mutants  # mutants of the patched lines, from the testbench
 
 ci-flow: $(BUILD_DIR)/place.odb
 	PLACED_ODB=$(BUILD_DIR)/place.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
@@ -221,19 +262,62 @@ $(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb eco/picture.py
 	$(PYTHON_EXE) eco/picture.py $(ECO_DIR)/eco.def $@ > $(ECO_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 
+# COEFFICIENT-BOUND ECO
+# Release 1.2 bounds a coefficient access through the register port. It is
+# made on a copy of release 1.1's database, which is built first if it is
+# absent. It puts a new register into a scan chain, so it writes its own
+# chain report. The ECO reads no RTL, but the sign-off of 1.2 reads the
+# patched copy.
+ECO_DIR_1.2 := build/eco-1.2
+ECO_RUN_1.2 := ECO_DIR=$(ECO_DIR_1.2) ECO_START=$(ECO_DIR_1.2)/start.odb ECO_SPEF=$(ECO_DIR_1.2)/start.spef $(FLOW_ENV) $(OPENROAD)
+
+.PHONY: eco-1.2
+
+eco-1.2: $(ECO_DIR_1.2)/eco.gds $(ECO_DIR_1.2)/eco.png
+
+$(ECO_DIR_1.2)/eco.stamp: $(ECO_DIR)/eco.odb $(RTL_DIR_1.2)/patch.log FORCE
+	$(call stamp,$(ECO_DIR)/eco.odb $(ECO_DIR)/eco.spef eco/coef_bound.tcl eco/coef_bound_report.tcl flow/kit.tcl flow/route_steps.tcl flow/reports.tcl $(SDC_FILES),)
+
+$(ECO_DIR_1.2)/eco.odb: $(ECO_DIR_1.2)/eco.stamp
+	cp $(ECO_DIR)/eco.odb $(ECO_DIR_1.2)/start.odb
+	cp $(ECO_DIR)/eco.spef $(ECO_DIR_1.2)/start.spef
+	$(ECO_RUN_1.2) eco/coef_bound.tcl > $(ECO_DIR_1.2)/coef_bound.log 2>&1 \
+	  || { tail -30 $(ECO_DIR_1.2)/coef_bound.log; exit 1; }
+	@grep "coef_bound:" $(ECO_DIR_1.2)/coef_bound.summary.txt
+	$(ECO_RUN_1.2) eco/coef_bound_report.tcl > $(ECO_DIR_1.2)/report.log 2>&1 \
+	  || { tail -30 $(ECO_DIR_1.2)/report.log; exit 1; }
+	@grep "WNS" $(ECO_DIR_1.2)/eco.summary.txt
+
+$(ECO_DIR_1.2)/eco.gds: $(ECO_DIR_1.2)/eco.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(ECO_DIR_1.2)/eco.def $@ coconut_dcu > $(ECO_DIR_1.2)/stream.log 2>&1 \
+	  || { tail -20 $(ECO_DIR_1.2)/stream.log; exit 1; }
+	@tail -1 $(ECO_DIR_1.2)/stream.log
+
+$(ECO_DIR_1.2)/eco.png: $(ECO_DIR_1.2)/eco.odb eco/coef_bound_picture.py
+	$(PYTHON_EXE) eco/coef_bound_picture.py $(ECO_DIR_1.2)/eco.def $@ > $(ECO_DIR_1.2)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR_1.2)/picture.log; exit 1; }
+
 # HAND-OFF VIEWS
 # LEF, Liberty at both corners, netlists, SPEF and SDC of the routed block,
-# for release 1.1 (the ECO's database) in build/views, and with RELEASE=1.0
-# from release 1.0's final database in build/views-1.0.
-RELEASE ?= 1.1
+# for release 1.2 in build/views, and with RELEASE=1.1 or RELEASE=1.0 in
+# build/views-1.1 or build/views-1.0. The scan chains of 1.0 and 1.1 are
+# those that placement stitched, and 1.2's those that its ECO reports.
+RELEASE ?= 1.2
 RELEASE_DB_1.0 := $(BUILD_DIR)/final.odb
 RELEASE_DB_1.1 := $(ECO_DIR)/eco.odb
+RELEASE_DB_1.2 := $(ECO_DIR_1.2)/eco.odb
 RELEASE_GDS_1.0 := $(BUILD_DIR)/final.gds
 RELEASE_GDS_1.1 := $(ECO_DIR)/eco.gds
+RELEASE_GDS_1.2 := $(ECO_DIR_1.2)/eco.gds
 RELEASE_VIEWS_1.0 := build/views-1.0
-RELEASE_VIEWS_1.1 := build/views
+RELEASE_VIEWS_1.1 := build/views-1.1
+RELEASE_VIEWS_1.2 := build/views
 RELEASE_CONFIG_1.0 := signoff/coconut_dcu.toml
 RELEASE_CONFIG_1.1 := signoff/coconut_dcu_eco.toml
+RELEASE_CONFIG_1.2 := signoff/coconut_dcu_bound.toml
+RELEASE_CHAINS_1.0 := $(BUILD_DIR)/place.log
+RELEASE_CHAINS_1.1 := $(BUILD_DIR)/place.log
+RELEASE_CHAINS_1.2 := $(ECO_DIR_1.2)/scan_chains.txt
 VIEWS_DIR := $(RELEASE_VIEWS_$(RELEASE))
 VIEWS_DB := $(RELEASE_DB_$(RELEASE))
 VIEWS_THREADS ?= 4
@@ -269,7 +353,7 @@ endef
 
 VIEWS_RUN = SDC_FUNC=$(SDC_FUNC) SDC_SCAN_SHIFT=$(SDC_SHIFT) THREADS=$(VIEWS_THREADS) TMPDIR=/tmp \
   openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl
-$(foreach release,1.0 1.1,$(eval $(call views_rules,$(RELEASE_VIEWS_$(release)),$(RELEASE_DB_$(release)))))
+$(foreach release,1.0 1.1 1.2,$(eval $(call views_rules,$(RELEASE_VIEWS_$(release)),$(RELEASE_DB_$(release)))))
 
 # The views read back as the chip will read them: the LEF and each Liberty
 # model linked in a wrapper, each SDC alone on the netlist, and the models'
@@ -283,7 +367,7 @@ views-check: views
 # The [power] sources in the sign-off configuration are generated from the
 # TopMetal1 straps of the database. feed-points rewrites them in place, and
 # feed-points-check fails when the committed list no longer matches. The
-# ECO leaves the grid as it was, so both releases share one list.
+# ECOs leave the grid as it was, so every release shares one list.
 FEED_CONFIG := signoff/coconut_dcu.common.toml
 FEED_DB ?= $(VIEWS_DB)
 FEED_RUN = FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
@@ -304,24 +388,49 @@ feed-points-check: $(FEED_DB)
 	       echo "FAIL feed points in $(FEED_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds release 1.0 to GDS and release 1.1 by its ECO, then runs the
-# whole sign-off of both configurations side by side and the project's own
-# checks on each final layout. Every check runs, and the target fails when
-# any of them failed.
+# Rebuilds release 1.0 to GDS, release 1.1 by its ECO and release 1.2 by its
+# ECO on 1.1. The rebuilt 1.0 and 1.1 must equal run R10's byte for byte
+# (runs/r10_hashes.txt), so that 1.2 starts from the database that was
+# signed off. Then the sign-off of release 1.2, the project's own checks on
+# its final layout and the ECO's targets against R10's release 1.1 are run.
+# Every check runs, and the target fails at the end when any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 # RUN names the run in the generated stage table and clone list.
+#
+# make signoff-1.1 signs off releases 1.0 and 1.1 side by side as in R10,
+# with half of SIGNOFF_JOBS each. Either one alone is signed off by
+# signoff run signoff/coconut_dcu.toml (or signoff/coconut_dcu_eco.toml),
+# then make views feed-points-check own-checks RELEASE=1.0 (or RELEASE=1.1).
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 14
 RUN ?= $(shell git rev-parse --short HEAD)
+R10_HASHES := runs/r10_hashes.txt
+R10_FILES := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(ECO_DIR)/eco.def
 
-signoff: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
+.PHONY: signoff-1.1 r10-hashes
+
+signoff: $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
+	@failed=""; \
+	$(MAKE) --no-print-directory r10-hashes || failed="$$failed r10-hashes"; \
+	$(MAKE) --no-print-directory views feed-points-check RELEASE=1.2 || failed="$$failed views-1.2"; \
+	mkdir -p build/checks; \
+	signoff run $(RELEASE_CONFIG_1.2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.2.log 2>&1 \
+	  || failed="$$failed signoff-1.2"; \
+	cat build/checks/signoff-1.2.log; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.2 || failed="$$failed own-checks-1.2"; \
+	$(MAKE) --no-print-directory coef-bound-check || failed="$$failed coef-bound-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off of release 1.2, own checks and ECO targets passed"
+
+signoff-1.1: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
 	@failed=""; \
 	for release in 1.0 1.1; do \
 	  $(MAKE) --no-print-directory views feed-points-check RELEASE=$$release || failed="$$failed views-$$release"; \
 	done; \
 	mkdir -p build/checks; \
-	signoff run $(RELEASE_CONFIG_1.0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.0.log 2>&1 & first=$$!; \
-	signoff run $(RELEASE_CONFIG_1.1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.1.log 2>&1 & second=$$!; \
+	jobs=$$(( $(SIGNOFF_JOBS) / 2 )); \
+	signoff run $(RELEASE_CONFIG_1.0) -j $$jobs $(SIGNOFF_ARGS) > build/checks/signoff-1.0.log 2>&1 & first=$$!; \
+	signoff run $(RELEASE_CONFIG_1.1) -j $$jobs $(SIGNOFF_ARGS) > build/checks/signoff-1.1.log 2>&1 & second=$$!; \
 	wait $$first || failed="$$failed signoff-1.0"; \
 	wait $$second || failed="$$failed signoff-1.1"; \
 	cat build/checks/signoff-1.0.log build/checks/signoff-1.1.log; \
@@ -329,15 +438,24 @@ signoff: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
 	  $(MAKE) --no-print-directory own-checks RELEASE=$$release || failed="$$failed own-checks-$$release"; \
 	done; \
 	$(MAKE) --no-print-directory clock-root-check || failed="$$failed clock-root-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: sign-off of both releases and own checks passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.1: sign-off of releases 1.0 and 1.1 and own checks passed"
+
+# The hash list holds exactly these files, in this order.
+r10-hashes:
+	@mkdir -p build/checks
+	sha256sum $(R10_FILES) > build/checks/r10_hashes.txt
+	@cat build/checks/r10_hashes.txt
+	@if diff $(R10_HASHES) build/checks/r10_hashes.txt; \
+	then echo "PASS r10-hashes: releases 1.0 and 1.1 rebuilt as in R10"; \
+	else echo "FAIL r10-hashes: rebuilt databases differ from $(R10_HASHES)"; exit 1; fi
 
 # OWN CHECKS
 # On one release's final layout, netlist and views, after its sign-off.
 OWN_DIR = build/checks/own-$(RELEASE)
 FINAL_NETLIST = $(VIEWS_DIR)/coconut_dcu.v
 
-.PHONY: own-checks clock-root-check
+.PHONY: own-checks clock-root-check coef-bound-check
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -346,7 +464,7 @@ own-checks:
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(FINAL_NETLIST) || failed="$$failed check_macro_inputs"; \
 	bash scripts/sim_four_state.sh $(FINAL_NETLIST) $(OWN_DIR)/four_state || failed="$$failed sim_four_state"; \
-	bash scripts/sim_scan_shift.sh $(FINAL_NETLIST) $(BUILD_DIR)/place.log $(OWN_DIR)/scan_shift || failed="$$failed sim_scan_shift"; \
+	bash scripts/sim_scan_shift.sh $(FINAL_NETLIST) $(RELEASE_CHAINS_$(RELEASE)) $(OWN_DIR)/scan_shift || failed="$$failed sim_scan_shift"; \
 	$(PYTHON_EXE) scripts/check_gds_topmetal2.py $(RELEASE_GDS_$(RELEASE)) || failed="$$failed check_gds_topmetal2"; \
 	$(MAKE) --no-print-directory views-check RELEASE=$(RELEASE) || failed="$$failed views-check"; \
 	ODB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
@@ -358,7 +476,14 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE): failed:$$failed"; exit 1; fi; \
 	echo "own checks of release $(RELEASE) passed"
 
-# The ECO's own targets, from both releases' sign-off reports and views.
+# The clock-root ECO's targets, from the sign-off reports and views of 1.0
+# and 1.1.
 clock-root-check:
 	python3 scripts/check_clock_root.py build/signoff/coconut_dcu/report.json build/signoff/coconut_dcu_eco/report.json \
 	  $(RELEASE_VIEWS_1.0) $(RELEASE_VIEWS_1.1)
+
+# The coefficient-bound ECO's targets, from 1.2's sign-off report and views
+# against R10's record of release 1.1.
+coef-bound-check:
+	python3 scripts/check_coef_bound.py build/signoff/coconut_dcu_bound/report.json $(RELEASE_VIEWS_1.2) \
+	  runs/signoff.csv coconut_dcu_eco

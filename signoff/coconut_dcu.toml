@@ -1,4 +1,5 @@
 include = ["signoff/coconut_dcu.limits.toml", "signoff/coconut_dcu.common.toml"]
+design = "design.json"
 
 [vars]
 build = "build/flow/m9"
