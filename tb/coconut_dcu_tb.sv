@@ -33,6 +33,7 @@ module coconut_dcu_tb;
   localparam int START_AFTER_CFG_RESET_TEST = 2;
   localparam int ACK_EDGE_DIRECT = 5;             // compute side acknowledges, no macro access
   localparam int ACK_EDGE_COEFFICIENT = 10;       // set loader idle
+  localparam int ACK_EDGE_COEFFICIENT_BOUND = 13; // set loader busy, with the access bound
   localparam int ACK_EDGE_TABLE = 13;             // up to CYCLES_PER_SHOT - 1 later
   localparam int SLOT_EDGE_TABLE = 6;             // queue read edge that a table access takes, same spread
   localparam int ACK_RETURN = 2;                  // ack synchronizer to reg_ack
@@ -108,6 +109,7 @@ module coconut_dcu_tb;
   } expected_t;
 
   string test_name = "workload";
+  string second_test = "";
   bit trace = 1'b0;
   int seed = 1;
   real clock_period = 7.30;
@@ -154,6 +156,29 @@ module coconut_dcu_tb;
   set_words_t coefficient_model [64];
   bit coefficient_loaded [64];
   bit settle_value_used [65536];
+
+  // COEFFICIENT WRITES MET BY FIELDS
+  // With writes to sets that are in use, a field's words are those at the
+  // queue read of its first shot: a write acknowledged before that read is
+  // in them, one whose reg_req rose after it is not, and the one in flight
+  // at the read may be either.
+  typedef struct {
+    int set;
+    int row;
+    int slot;
+    logic [17:0] old_word;
+    realtime request_time;
+    realtime ack_time;
+  } coefficient_write_t;
+
+  localparam realtime NEVER = 1.0e15;
+
+  bit coefficient_history_on = 1'b0;
+  bit coefficient_write_open = 1'b0;
+  coefficient_write_t coefficient_writes[$];
+  set_words_t field_candidates[$];
+  int fields_with_choice = 0;                   // a write in flight at the first shot's read
+  int fields_reached_in_queue = 0;              // a write acknowledged after the first shot's transfer
 
   // A table write in flight may meet shots, and each of them sees the old or the new word.
   bit window_active = 1'b0;
@@ -207,6 +232,23 @@ module coconut_dcu_tb;
   bit fall_late_reported = 1'b0;
   longint table_start_log[$];
   int timed_transfers = 0;
+  realtime start_time = 0;
+  realtime first_clk_time = 0;
+
+  // COEFFICIENT ACCESS BOUND
+  // Release 1.0 leaves a coefficient access behind a busy set loader without
+  // an upper bound. The define holds every run to the bound, and the
+  // coef_stream test holds its own run to it in any case.
+`ifdef COEF_BOUND
+  bit coefficient_bound_on = 1'b1;
+`else
+  bit coefficient_bound_on = 1'b0;
+`endif
+  int coefficient_timed = 0;
+  int coefficient_busy_timed = 0;               // with shots in flight
+  longint coefficient_worst_edges = 0;          // reg_req to reg_ack from a start at edge 1
+  int coefficient_worst_low = 0;                // clk edge of the acknowledge, earliest and
+  int coefficient_worst_high = 0;               // latest that the reg_ack edge allows
 
   // RANDOM NUMBERS
   function automatic logic [63:0] random64();
@@ -236,6 +278,12 @@ module coconut_dcu_tb;
   task automatic finish_bench();
     $display("%0d shots checked, %0d register transfers, %0d of them timed, the longest %0d clk cycles",
              delivered_total, request_count, timed_transfers, longest_transfer);
+    if (coefficient_bound_on) begin
+      $display("%0d coefficient accesses timed, %0d of them with shots in flight: reg_req to reg_ack at most %0d cfg_clk edges, acknowledge at clk edge %0d to %0d at the latest",
+               coefficient_timed, coefficient_busy_timed, coefficient_worst_edges, coefficient_worst_low,
+               coefficient_worst_high);
+      if (coefficient_timed > 0) $display("FIGURE coefficient_ack_cfg_edges %0d", coefficient_worst_edges);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -334,6 +382,58 @@ module coconut_dcu_tb;
     return shot_result(item.data, item.words, width_word, height_word, settle_word);
   endfunction
 
+  // Words of a field whose first shot was read at read_time, newest write undone first.
+  function automatic void field_words_at(input int set, input realtime accept_time, input realtime read_time);
+    set_words_t words;
+    set_words_t earlier;
+    bit open_write;
+    words = coefficient_model[set];
+    open_write = 1'b0;
+    for (int index = coefficient_writes.size() - 1; index >= 0 && !open_write; index--) begin
+      if (coefficient_writes[index].set != set) continue;
+      if (coefficient_writes[index].ack_time < read_time) begin
+        if (coefficient_writes[index].ack_time > accept_time) fields_reached_in_queue++;
+        break;
+      end
+      earlier = words;
+      earlier[coefficient_writes[index].row][coefficient_writes[index].slot] = coefficient_writes[index].old_word;
+      if (coefficient_writes[index].request_time > read_time) begin
+        words = earlier;
+      end else begin
+        field_candidates.push_back(earlier);
+        open_write = 1'b1;
+      end
+    end
+    field_candidates.push_back(words);
+    if (open_write) fields_with_choice++;
+  endfunction
+
+  function automatic void check_field_words(inout expected_t item, input logic [107:0] observed);
+    realtime read_time;
+    set_words_t kept[$];
+    expected_t trial;
+    if (item.field_start) begin
+      read_time = (real'(cycle - 1 - READ_TO_OUTPUT) - 0.5) * clock_period;
+      field_candidates.delete();
+      field_words_at(item.set, (real'(item.accept_cycle) - 0.5) * clock_period, read_time);
+    end
+    trial = item;
+    foreach (field_candidates[i]) begin
+      trial.words = field_candidates[i];
+      if (predict(trial, 1'b0) === observed) kept.push_back(field_candidates[i]);
+    end
+    if (kept.size() > 0) field_candidates = kept;
+    item.words = field_candidates[field_candidates.size() - 1];
+  endfunction
+
+  function automatic void forget_coefficient_writes();
+    realtime oldest;
+    oldest = $realtime;
+    if (expected_queue.size() > 0) oldest = (real'(expected_queue[0].accept_cycle) - 0.5) * clock_period;
+    while (coefficient_writes.size() > 0 && coefficient_writes[0].ack_time < oldest - 100.0)
+      void'(coefficient_writes.pop_front());
+  endfunction
+
   function automatic void check_output(input logic [107:0] observed);
     expected_t item;
     logic [107:0] predicted;
@@ -343,6 +443,10 @@ module coconut_dcu_tb;
       return;
     end
     item = expected_queue.pop_front();
+    if (coefficient_history_on) begin
+      check_field_words(item, observed);
+      forget_coefficient_writes();
+    end
     predicted = predict(item, 1'b0);
     alternative = window_active ? predict(item, 1'b1) : predicted;
 
@@ -569,7 +673,9 @@ module coconut_dcu_tb;
       end
       REGISTER_COEFFICIENT: begin
         low = cfg_edges_after(ACK_EDGE_COEFFICIENT - 1);
-        high = timing_loader_idle ? cfg_edges_after(ACK_EDGE_COEFFICIENT) : -1;
+        if (timing_loader_idle) high = cfg_edges_after(ACK_EDGE_COEFFICIENT);
+        else if (coefficient_bound_on) high = cfg_edges_after(ACK_EDGE_COEFFICIENT_BOUND);
+        else high = -1;
       end
       default: begin
         low = cfg_edges_after(ACK_EDGE_DIRECT - 1);
@@ -587,8 +693,31 @@ module coconut_dcu_tb;
                              timing_kind.name()));
     if (trace) $display("trace %0t: %s reg_req to reg_ack %0d cfg_clk edges", $realtime, timing_kind.name(),
                         rise_edge - request_sample);
+    if (coefficient_bound_on && timing_bounded && timing_kind == REGISTER_COEFFICIENT)
+      check_coefficient_edge(rise_edge);
     if (timing_bounded && (timing_kind == REGISTER_SHAPING || timing_kind == REGISTER_SETTLE))
       table_start_log.push_back(start_cycle);
+  endfunction
+
+  // The compute side's acknowledge was taken by the cfg_clk edge ACK_RETURN
+  // before the reg_ack edge, so it rose at a clk edge between that cfg_clk
+  // edge and the one before it. Two or three clk edges fit in that window.
+  function automatic void check_coefficient_edge(input longint rise_edge);
+    realtime taken_time;
+    int edge_low;
+    int edge_high;
+    taken_time = $realtime - real'(cfg_sample - rise_edge + ACK_RETURN) * CFG_PERIOD;
+    edge_high = int'($ceil((taken_time - first_clk_time) / clock_period));
+    edge_low = int'($floor((taken_time - CFG_PERIOD - first_clk_time) / clock_period)) + 2;
+    coefficient_timed++;
+    if (!timing_loader_idle) coefficient_busy_timed++;
+    if (rise_edge - start_sample + START_EDGE > coefficient_worst_edges)
+      coefficient_worst_edges = rise_edge - start_sample + START_EDGE;
+    if (edge_low > coefficient_worst_low) coefficient_worst_low = edge_low;
+    if (edge_high > coefficient_worst_high) coefficient_worst_high = edge_high;
+    if (edge_low > ACK_EDGE_COEFFICIENT_BOUND || edge_high < ACK_EDGE_COEFFICIENT)
+      report_error($sformatf("coefficient access acknowledged at clk edge %0d to %0d after the start, %0d to %0d expected",
+                             edge_low, edge_high, ACK_EDGE_COEFFICIENT, ACK_EDGE_COEFFICIENT_BOUND));
   endfunction
 
   task automatic transfer_timing();
@@ -606,7 +735,11 @@ module coconut_dcu_tb;
       timing_after_cut = 1'b0;
       timing_loader_idle = !traffic_present() && cycle > last_accept_cycle + LOADER_QUIET;
     end
-    if (cfg_sample == start_sample) start_cycle = cycle;
+    if (cfg_sample == start_sample) begin
+      start_cycle = cycle;
+      start_time = $realtime;
+      first_clk_time = clk_rise_time + clock_period;
+    end
     if (reg_ack && !previous_ack) begin
       ack_rise_edge = cfg_sample - 1;
       fall_clean = timing_clean;
@@ -843,6 +976,7 @@ module coconut_dcu_tb;
       reg_addr = address;
       reg_wdata = data;
       reg_req = 1'b1;
+      if (coefficient_write_open) coefficient_writes[coefficient_writes.size() - 1].request_time = $realtime;
       compute_reset_in_transfer = !rst_n;
       request_delivered = delivered_since_reset;
       request_cycle = cycle;
@@ -857,6 +991,8 @@ module coconut_dcu_tb;
         if (reg_ack) begin
           read_data = reg_rdata;
           ack_cycle = cycle;
+          if (coefficient_write_open)
+            coefficient_writes[coefficient_writes.size() - 1].ack_time = $realtime - CFG_PERIOD;
           break;
         end
         if (rst_n) waited++;
@@ -923,8 +1059,13 @@ module coconut_dcu_tb;
         window_seen_new = 1'b0;
       end
     end
-    if (kind == REGISTER_COEFFICIENT && !set_write_safe(int'(address[10:5])))
+    if (kind == REGISTER_COEFFICIENT && !coefficient_history_on && !set_write_safe(int'(address[10:5])))
       report_error($sformatf("bench: write to set %0d while a field of it may start", address[10:5]));
+    if (kind == REGISTER_COEFFICIENT && coefficient_history_on) begin
+      coefficient_writes.push_back('{int'(address[10:5]), int'(address[4:3]), int'(address[2:0]),
+                                     coefficient_model[address[10:5]][address[4:3]][address[2:0]], NEVER, NEVER});
+      coefficient_write_open = 1'b1;
+    end
     // A coefficient set that was never loaded holds the memory's power-up content.
     known_before = model_known(address);
     model_store(address, data);
@@ -932,6 +1073,7 @@ module coconut_dcu_tb;
 
     window_ack_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     port_transfer(OPERATION_FULL, 1'b1, address, data, first, outcome);
+    coefficient_write_open = 1'b0;
     if (outcome == TRANSFER_DONE) window_ack_cycle = ack_cycle;
 
     // a write cut by cfg_rst_n leaves the old or the new word
@@ -1796,6 +1938,211 @@ module coconut_dcu_tb;
     check_status_idle();
   endtask
 
+  // COEFFICIENT ACCESSES IN A FULL-RATE STREAM
+  localparam int STREAM_REPEATS = 30;
+  localparam int LONG_FIELD = 32;               // lets the marker list drain before a marker pair
+
+  localparam int PAIR_LEAD = 16;                // shots of the long field after the reference
+  int long_shot_index[$];
+  int pair_set[$];
+  int pair_accesses = 0;
+
+  function automatic logic [11:0] random_coefficient_address(input int set);
+    int row;
+    int slot;
+    row = random_range(0, 3);
+    slot = random_range(0, (row < 2) ? 6 : 5);
+    return coefficient_address(set, row, slot);
+  endfunction
+
+  task automatic coefficient_change(input logic [11:0] address);
+    set_words_t words;
+    logic [17:0] word;
+    do begin
+      words = random_set(0);
+      word = words[address[4:3]][address[2:0]];
+    end while (word == coefficient_model[address[10:5]][address[4:3]][address[2:0]]);
+    register_write(address, {14'(random64()), word});
+  endtask
+
+  task automatic stream_fields();
+    int transfer_count;
+    int first;
+    int second;
+    transfer_count = transfer_cycle_log.size();
+    for (int repeat_index = 0; repeat_index < STREAM_REPEATS; repeat_index++) begin
+      while (stimulus_queue.size() > 24) @(posedge clk);
+      for (int field = 0; field < random_range(16, 24); field++) begin
+        push_marker(8 + field % 2, 0);
+        repeat (2) push_random_shot(0);
+        transfer_count += 3;
+      end
+      push_marker(10, 0);
+      repeat (LONG_FIELD) push_random_shot(0);
+      long_shot_index.push_back(transfer_count + LONG_FIELD - PAIR_LEAD);
+      transfer_count += LONG_FIELD + 1;
+
+      // The second marker replaces the head one to three cycles into its
+      // load, mostly with the same set, where only the restart reloads rows.
+      first = (repeat_index % 5 == 4) ? 11 : 8 + repeat_index % 2;
+      second = (repeat_index % 4 != 3) ? first : ((first == 11) ? 8 : 11);
+      pair_set.push_back(second);
+      push_marker(first, 0);
+      push_marker(second, repeat_index % 3);
+      repeat (2) push_random_shot(0);
+      transfer_count += 4;
+    end
+  endtask
+
+  function automatic int stimulus_markers();
+    int count;
+    count = 0;
+    foreach (stimulus_queue[i]) if (stimulus_queue[i].marker) count++;
+    if ((offer_pending || offer_loaded) && offer.marker) count++;
+    return count;
+  endfunction
+
+  // An access at the marker pair is swept in clk cycles across the load that
+  // the pair restarts, so that it meets the restart in some repeats. It is
+  // timed from a late shot of the long field, which is taken in every cycle
+  // once the marker list has drained.
+  task automatic stream_accesses();
+    int offset;
+    longint accepted;
+    logic [11:0] address;
+    for (int repeat_index = 0; repeat_index < STREAM_REPEATS; repeat_index++) begin
+      wait (long_shot_index.size() > repeat_index);
+      while (transfer_cycle_log.size() <= long_shot_index[repeat_index]) @(posedge clk);
+      accepted = transfer_cycle_log[long_shot_index[repeat_index]];
+      offset = 8 + (repeat_index / 3) % 5;
+      if (cycle < accepted + offset) begin
+        while (cycle < accepted + offset) @(posedge clk);
+        address = random_coefficient_address(pair_set[repeat_index]);
+        if (repeat_index % 4 < 2) register_check(address);
+        else coefficient_change(address);
+        pair_accesses++;
+      end
+
+      // head set, set being loaded, another set
+      coefficient_change(random_coefficient_address(random_range(8, 11)));
+      register_check(random_coefficient_address(random_range(8, 11)));
+    end
+  endtask
+
+  // ISSUE SLOTS LOST TO COEFFICIENT ACCESSES
+  // Fields of two shots keep the set loader busy in every cycle at nine
+  // multipliers, so each access can cost the next field's first shot one
+  // issue slot and no more. Reads and writes to a set outside the stream
+  // restart no load.
+  localparam int COST_FIELDS = 240;
+  localparam int COST_ACCESSES = 8;
+  localparam int COST_MARGIN = 30;              // shots left out at either end of the stretch
+  localparam int COST_SET = 12;
+
+  task automatic coefficient_slot_cost();
+    int first;
+    int last;
+    longint extra;
+    first = int'(shots_accepted) + stimulus_shots() + COST_MARGIN;
+    last = first + 2 * COST_FIELDS - 2 * COST_MARGIN - 1;
+    for (int field = 0; field < COST_FIELDS; field++) begin
+      push_marker(8 + field % 2, 0);
+      repeat (2) push_random_shot(0);
+    end
+    while (output_cycle_log.size() <= first) @(posedge clk);
+
+    for (int access = 0; access < COST_ACCESSES; access++) begin
+      if (access % 2 == 0) register_check(random_coefficient_address(random_range(8, 11)));
+      else coefficient_change(random_coefficient_address(COST_SET));
+    end
+
+    // The last access must be done while shots of the stretch are still read.
+    if (output_cycle_log.size() + 2 * PIPELINE_SHOTS > last)
+      report_error($sformatf("slot cost: the accesses ended after shot %0d of the stretch, before shot %0d expected",
+                             output_cycle_log.size() - first, last - first - 2 * PIPELINE_SHOTS));
+    wait_idle();
+    extra = output_cycle_log[last] - output_cycle_log[first] - longint'(last - first) * CYCLES_PER_SHOT;
+    $display("coef_stream: %0d coefficient accesses in %0d fields of two shots cost %0d cycles",
+             COST_ACCESSES, COST_FIELDS, extra);
+    if (extra > COST_ACCESSES * CYCLES_PER_SHOT)
+      report_error($sformatf("%0d coefficient accesses cost %0d cycles of the shot stream, at most %0d issue slots of %0d cycles expected",
+                             COST_ACCESSES, extra, COST_ACCESSES, CYCLES_PER_SHOT));
+  endtask
+
+  // ISSUE SLOT LOST TO AN ACCESS AT A RESTART
+  // Two markers of one set go into the empty queue, the second replacing the
+  // head one or two cycles into its load, and a shot follows, so that the
+  // load decides the shot's latency. A read of a set outside the stream is
+  // swept in clk cycles across that load. An access that meets the restart
+  // may cost the shot one issue slot against the same pair without it.
+  // The pair is pushed before reg_req rises, so that the access is timed
+  // against the bound for a busy set loader.
+  localparam int RESTART_SWEEP = 16;
+  localparam int RESTART_ROUNDS = 2;
+  localparam int RESTART_SET = 8;
+
+  task automatic marker_pair_shot(input int delay, input int gap);
+    push_marker(RESTART_SET, delay);
+    push_marker(RESTART_SET, gap);
+    push_random_shot(0);
+  endtask
+
+  task automatic restart_slot_cost();
+    longint alone;
+    int slower;
+    int worst;
+    slower = 0;
+    worst = 0;
+    for (int gap = 0; gap < 2; gap++) begin
+      wait_idle();
+      repeat (20) @(posedge clk);
+      marker_pair_shot(0, gap);
+      wait_idle();
+      alone = last_latency;
+      for (int step = 0; step < RESTART_ROUNDS * RESTART_SWEEP; step++) begin
+        repeat (20 + step / RESTART_SWEEP) @(posedge clk);
+        @(posedge cfg_clk);
+        fork
+          register_check(random_coefficient_address(COST_SET));
+          marker_pair_shot(step % RESTART_SWEEP, gap);
+        join
+        wait_idle();
+        if (last_latency > alone) slower++;
+        if (last_latency - alone > worst) worst = int'(last_latency - alone);
+        if (last_latency > alone + CYCLES_PER_SHOT)
+          report_error($sformatf("a read at a restarted load cost the shot behind the marker pair %0d cycles (%0d against %0d), at most one issue slot of %0d expected",
+                                 last_latency - alone, last_latency, alone, CYCLES_PER_SHOT));
+      end
+    end
+    $display("coef_stream: reads at a restarted load delayed %0d of %0d shots behind a marker pair, by %0d cycles at most",
+             slower, 2 * RESTART_ROUNDS * RESTART_SWEEP, worst);
+    if (slower == 0) report_error("no read met the load of a marker pair");
+  endtask
+
+  task automatic test_coef_stream();
+    cycle_limit = cycle + 120000;
+    coefficient_bound_on = 1'b1;
+    initialize_tables();
+    load_distinct_sets(8, 4);
+    coefficient_history_on = 1'b1;
+    fork
+      stream_fields();
+      stream_accesses();
+    join
+    wait_idle();
+    coefficient_history_on = 1'b0;
+    load_random_set(COST_SET, 0, -1);
+    coefficient_slot_cost();
+    restart_slot_cost();
+    for (int set = 8; set < 12; set++)
+      for (int slot = 0; slot < 32; slot++) register_check(coefficient_address(set, slot / 8, slot % 8));
+    $display("coef_stream: %0d accesses at a marker pair, %0d fields met a write in flight, %0d took a write acknowledged after their first shot's transfer",
+             pair_accesses, fields_with_choice, fields_reached_in_queue);
+    if (pair_accesses < STREAM_REPEATS / 2)
+      report_error($sformatf("only %0d of %0d accesses met their marker pair", pair_accesses, STREAM_REPEATS));
+    check_status_idle();
+  endtask
+
   // RESET OF CLK
   task automatic cut_write_by_compute_reset(input logic [11:0] address, input int offset);
     logic [11:0] neighbours [$];
@@ -2375,6 +2722,42 @@ module coconut_dcu_tb;
     return words;
   endfunction
 
+  // With Y at 1, level 1 c is the constant c and b2 sits on or just below its
+  // rounding tie, on the side from which a small error in X times c, of the
+  // sign that digit 1 of X (+2 or -2) gives it, moves b2 by one. p sits on
+  // the side of its own tie from which that step of X moves p by one. A bit
+  // of the digit's partial product lost at c bit 1 changes both axes.
+  function automatic set_words_t digit_tie_set(input longint x, input longint c, input longint b2);
+    set_words_t words;
+    bit positive_digit;
+    longint b2_sum;
+    longint b;
+    longint c10;
+    longint p_sum;
+    longint a2;
+    longint c00;
+    positive_digit = (x[3:1] == 3'b011);
+    b2_sum = (positive_digit ? b2 - 1 : b2) * 131072 + (positive_digit ? 65536 : 65535);
+    b = b2_sum - x * c;
+    b = (b & 131071) - ((b & 65536) << 1);
+    c10 = (b2_sum - x * c - b) >>> 17;
+    p_sum = (positive_digit == (x > 0)) ? 262144 : 262143;
+    a2 = p_sum - x * b2;
+    a2 = (a2 & 131071) - ((a2 & 65536) << 1);
+    c00 = (p_sum - x * b2 - a2) >>> 17;
+    words = '0;
+    for (int axis = 0; axis < 2; axis++) begin
+      words[axis][2] = 18'(b);
+      words[axis][4] = 18'(c);
+      words[3][3 * axis] = 18'(a2);
+      words[3][3 * axis + 1] = 18'(c10);
+      words[3][3 * axis + 2] = 18'(c00);
+    end
+    words[2][0] = 18'd65536;
+    words[2][3] = 18'd65536;
+    return words;
+  endfunction
+
   task automatic test_extremes();
     set_words_t words;
     logic [31:0] patterns [11];
@@ -2382,6 +2765,7 @@ module coconut_dcu_tb;
     longint sub_values [7];
     int width;
     int height;
+    longint x;
     longint y;
     longint chain_x [8];
     logic [107:0] result;
@@ -2473,6 +2857,19 @@ module coconut_dcu_tb;
     walk_steps(1'b1, 1'b0);
     walk_steps(1'b0, 1'b1);
     walk_steps(1'b1, 1'b1);
+    wait_idle();
+
+    // Booth digit 1 of X at +2 and -2 in level 2, b2 and p on their ties
+    for (int index = 0; index < 8; index++) begin
+      x = longint'(random_range(1000, 131071));
+      if (index % 4 >= 2) x = -x;
+      x = (x & ~longint'(14)) | ((index % 2) ? 6 : 8);
+      load_set(20 + index, digit_tie_set(x, (longint'(random_range(-16383, 16383)) & ~longint'(2)) | 2,
+                                         longint'(random_range(-4096, 4096))));
+      push_marker(20 + index, 0);
+      repeat (4) push_shot(make_shot(x, 1, random_range(-2048, 2047), random_range(-2048, 2047),
+                                     random_range(0, 1023), random_range(0, 1023)), 0);
+    end
     wait_idle();
     check_status_idle();
   endtask
@@ -2607,7 +3004,19 @@ module coconut_dcu_tb;
       run_cfg_clock();
     join_none
     bring_up();
-    case (test_name)
+    run_test(test_name);
+
+    // A second test in the same run starts from the state that the first left.
+    if ($value$plusargs("then=%s", second_test)) begin
+      test_name = second_test;
+      $display("test %s follows", test_name);
+      run_test(test_name);
+    end
+    finish_bench();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "fields": test_fields();
       "fieldrate": test_fieldrate();
@@ -2619,9 +3028,9 @@ module coconut_dcu_tb;
       "extremes": test_extremes();
       "vectors": test_vectors();
       "test_mode": test_test_mode();
-      default: report_error($sformatf("unknown test %s", test_name));
+      "coef_stream": test_coef_stream();
+      default: report_error($sformatf("unknown test %s", name));
     endcase
-    finish_bench();
-  end
+  endtask
 
 endmodule
