@@ -2459,6 +2459,31 @@ module coconut_dcu_tb;
       register_write(address, 32'(random64()));
       register_check(address);
     end
+
+    // A table read waits up to 14 clk edges for its issue slot. cfg_rst_n
+    // at its minimum length, asserted just after the compute side first
+    // samples the request, lets the next request reach it before the cut
+    // access finishes when clk runs at 16 ns. The sweep steps the request
+    // over the phase of the two clocks and of the issue slots, and the next
+    // read must not be answered with the cut access's acknowledge and data.
+    for (int step = 0; step < 16; step++) begin
+      do @(posedge clk); while (cycle % 10 != 0);
+      repeat (step % 8) @(negedge cfg_clk);
+      address = 12'h100 + 12'(random_range(0, 255));
+      requests_before = request_count;
+      fork
+        register_read(address, data, done);
+        begin
+          wait (request_count > requests_before);
+          repeat (2) @(posedge cfg_clk);
+          @(posedge clk);
+          #(0.5 + 1.0 * real'(step / 8));
+          pulse_cfg_reset_now(RESET_CYCLES);
+        end
+      join
+      register_check(12'h000);
+      register_check(address);
+    end
     traffic_on = 1'b0;
     wait_idle();
     check_status_idle();
