@@ -2,7 +2,7 @@ Coconut-DCU integration notes
 =============================
 
 Coconut-DCU (``coconut_dcu``) is a flat hard macro on IHP SG13G2, handed to
-the chip as release 1.1. Shot records enter on the west edge and corrected
+the chip as release 1.2. Shot records enter on the west edge and corrected
 shots leave on the east edge. The register port and its clock sit on the
 north edge, and the compute clock, the compute reset and the test ports on
 the south edge. The block contains seven SRAM macros. It routes signals on
@@ -10,16 +10,18 @@ Metal1 to Metal5 and carries its supply pins on TopMetal1, and TopMetal2
 belongs to the chip.
 
 Release 1.1 is release 1.0 with one clock buffer beside the ``clk`` pin,
-added by an ECO on release 1.0's final database (Clocks). Pins, outline,
-supplies and every other cell are those of release 1.0. The figures below
-are those of run R10 (Runs, clock-root ECO), a ``make signoff`` from a
-clean checkout of commit c784476 that built and signed off both releases.
-The geometry and the view figures come from the views that R10 built from
-release 1.1's database, and the timing, IR and power figures from the
-sign-off report of its configuration. The sign-off command printed SIGNOFF
-PASS for both releases in R10, every own check passed in the same run, and
-the release run of release 1.1's configuration passed too, so release 1.1
-is signed off.
+added by an ECO on release 1.0's final database (Clocks). Release 1.2 adds
+to release 1.1 a change of function in the set loader, so that a
+coefficient access through the register port has an upper bound (Register
+port), made as an ECO of six cells on release 1.1's database. Pins,
+outline, supplies and every other cell are those of release 1.0. The
+figures below are those of run R11 (Runs, coefficient-bound ECO), a ``make
+signoff`` from a clean checkout of commit ab5e1fe that rebuilt releases
+1.0 and 1.1 equal to run R10's and built and signed off release 1.2, unless
+they name R10 (release 1.1) or R9 (release 1.0). The sign-off command
+printed SIGNOFF PASS for release 1.2 in R11, every own check passed in the
+same run, and the release run of its configuration passed too, so release
+1.2 is signed off.
 
 Outline and pins
 ----------------
@@ -28,7 +30,8 @@ The die is 1701.00 x 1134.00 um, 1.5:1 and wide east to west, with its
 origin at the south-west corner. The outline is fixed (specification,
 Floorplan).
 
-Pins of run R10 (release 1.1, the same as release 1.0's), read from the LEF:
+Pins of run R10 (release 1.1, the same as release 1.0's and, in R11's LEF,
+release 1.2's), read from the LEF:
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +122,10 @@ mean clock arrival at our registers. ``make views`` writes that mean into
 edge at the pin on the views' parasitics. The sign-off measures the same
 mean with the constraints' ``sg13g2_buf_4`` driving the pin and on its
 extraction, at maximum RC for the slow corner and minimum RC for the fast.
-The figures of release 1.1 (run R10), with release 1.0's (run R9) for
-comparison, in ns:
+The figures of release 1.2 (run R11), with release 1.0's (run R9) for
+comparison, in ns. Release 1.1's (run R10) are the same to the picosecond
+but for the sign-off's slow mean arrival of clk, 2.362 ns there too before
+rounding (2.3624 against 2.3623).
 
 ========= ======== ============== ============== ============== ==============
 clock     corner   latency file   sign-off       Liberty min,   release 1.0:
@@ -135,12 +140,12 @@ cfg_clk   fast     0.188          0.228          0.175, 0.203   0.188, 0.228
 The chip's tree must bring each clock to our pin earlier, by the latency
 file's figure at each corner, than to its own registers at the other end of
 our links. The port budgets below then hold as written. Our port registers
-lie within 0.339 ns (clk) and 0.017 ns (cfg_clk) of the mean at the slow
-corner (R10 sign-off, port skew). The Liberty models give the spread over
+lie within 0.338 ns (clk) and 0.017 ns (cfg_clk) of the mean at the slow
+corner (R11 sign-off, port skew; 0.339 ns in R10). The Liberty models give the spread over
 all clock pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. For
 clk the low end is the SRAMs, which take their clock early from buffers at
 the root of the tree, so a tool that balances to ``max_clock_tree_path``
-would aim 0.78 ns late at the slow corner (R10).
+would aim 0.78 ns late at the slow corner (R10 and R11).
 
 The ``clk`` pin drives one ``sg13g2_buf_16`` (``clk_root_buffer``), which
 stands 60 um from the pin and drives the seven cells at the root of the
@@ -148,7 +153,7 @@ tree over 2.2 mm of wire: the root of the register tree, two other
 ``sg13g2_buf_16`` and four of the ``sg13g2_buf_8`` that clock the SRAMs.
 The pin presents 0.0235 pF at the slow corner and 0.0244 pF at the fast
 corner, and ``cfg_clk`` 0.056 pF and 0.050 pF (Liberty pin capacitance,
-R10). In release 1.0 the pin drove those seven cells itself and presented
+R10 and R11). In release 1.0 the pin drove those seven cells itself and presented
 0.471 pF and 0.399 pF.
 
 The latency file assumes a sharp edge at the pin. The views are timed on
@@ -248,11 +253,38 @@ The reset pins have only a bound to their synchronizers and no hold check.
 high in ``scan_shift``), so neither is timed, and the chip must change them
 with the clocks stopped.
 
-At the slow corner of run R10 the block uses 1.61 ns of the 4.18 ns from the
+At the slow corner of run R11 the block uses 1.61 ns of the 4.18 ns from the
 shot pins to their registers, 1.50 ns of 4.18 ns from the clock to
 ``shot_ready``, 2.24 ns of 3.43 ns from the clock to ``dac_*`` and 0.92 ns of
-10.40 ns from the clock to ``reg_*`` (views check of release 1.1). Release
-1.0 used 1.61, 1.53, 2.27 and 0.92 ns.
+10.40 ns from the clock to ``reg_*`` (views check of release 1.2; release 1.1
+used the same in R10). Release 1.0 used 1.61, 1.53, 2.27 and 0.92 ns.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``, and its
+accesses reach the compute side through synchronizers (Coconut-DCU
+interface, Register port timing, which gives every edge). From the edge
+that first samples ``reg_req`` to the edge at which ``reg_ack`` rises, at
+137 and 50 MHz with nine multipliers, in ``cfg_clk`` edges:
+
+====================================== =========== =======================
+access                                 release 1.2 releases 1.0 and 1.1
+====================================== =========== =======================
+identification, status, count,         5           5
+unmapped address, reserved slot
+coefficient read or write              7 to 8      7 with the set loader
+                                                   idle, no bound while
+                                                   two-shot fields follow
+                                                   at the full rate
+shaping or settling entry              8 to 9      8 to 9
+====================================== =========== =======================
+
+In release 1.2 software may therefore treat any access that has not been
+acknowledged within 9 ``cfg_clk`` edges, at these clocks, as a fault of the
+port. A coefficient or table access costs the shot stream at most one issue
+slot. In releases 1.0 and 1.1 a coefficient access waits for a gap in the
+set loader's reads, which back-to-back fields of two shots never leave.
 
 Resets
 ------
@@ -305,29 +337,34 @@ Scan
 
 Eight chains are stitched by location after placement. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds all ``cfg_clk`` flops, and
-chains 0 to 6 divide the ``clk`` flops. The lengths of runs R9 and R10 were:
+chains 0 to 6 divide the ``clk`` flops. Release 1.2's ECO put its new
+register ``set_loader.restart_held`` into chain 6, after
+``set_loader.load_owned``. The lengths:
 
-============ ========= ==============
-chains       clock     flops (R10)
-============ ========= ==============
-0, 3         clk       469 each
-1, 2, 4 to 6 clk       470 each
-7            cfg_clk   133
-============ ========= ==============
+============ ========= ================== ==================
+chains       clock     release 1.2 (R11)  1.0 and 1.1 (R10)
+============ ========= ================== ==================
+0, 3         clk       469 each           469 each
+1, 2, 4, 5   clk       470 each           470 each
+6            clk       471                470
+7            cfg_clk   133                133
+============ ========= ================== ==================
 
 To shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz), with the ``scan_shift`` budgets above. ``scan_en`` holds
 all clock gates open. A chain returns its input after as many shifts as it
 has flops. The lengths change with each layout, so the test program must
-take them from the placement summary of the release build
-(``build/flow/m9/place.summary.txt``, line ``scan chains``). In functional
+take them from the release build: for release 1.2 from the ECO's chain
+report (``build/eco-1.2/scan_chains.txt``), for 1.0 and 1.1 from the
+placement summary (``build/flow/m9/place.summary.txt``, line ``scan
+chains``). In functional
 operation ``test_mode`` and ``scan_en`` are low and ``scan_in`` is ignored.
 
 Supplies and IR drop
 --------------------
 
 The supply pins are the north-south TopMetal1 shapes of our grid, 24 for
-``VDD`` and 23 for ``VSS`` (R10 LEF):
+``VDD`` and 23 for ``VSS`` (R11 LEF of release 1.2, the same as R10's):
 
 - 22 ``VDD`` straps centred at x = 53.94 + 75.6 k um and 21 ``VSS`` straps
   centred at x = 91.74 + 75.6 k um, each 3.6 um wide and running from
@@ -347,8 +384,8 @@ block, one ``VDD`` and one ``VSS`` in every 150 um, alternating, with
 south edge. Each strap joins through TopVia2 each TopMetal1 column of its
 net that it crosses. The sign-off feeds the rails only at those crossings,
 which ``scripts/feed_points.tcl`` writes into the ``[power]`` sources of the
-sign-off configuration, in the part that both releases share. For the
-layout of run R10:
+sign-off configuration, in the part that every release shares. For the
+layout of run R11 (the same as R10's):
 
 ==== ========================== ========================= ===========
 net  our TopMetal1 columns      chip straps crossing      feed points
@@ -363,7 +400,7 @@ and ``make signoff`` fails (``feed-points-check``) when they no longer match
 the final one. Where the chip's TopMetal2 lines are wider than 5 um and run
 side by side for over 50 um, the kit's TM2.bR asks 5 um between them. We add
 no TopMetal2 shape to that check (``scripts/check_gds_topmetal2.py``, passed
-in R10 on both releases).
+in R10 on releases 1.0 and 1.1 and in R11 on release 1.2).
 
 The specification's static drop limit of 3% per rail (36 mV at the typical
 1.20 V) covers the path from the bump to the cell, and the drops of chip and
@@ -373,14 +410,14 @@ holds it to the whole 3%. What the block does not use is left to the chip's
 bumps and TopMetal2 grid down to our pins:
 
 ===== ===================== ====================== ======================
-rail  block, R10 sign-off   share of the 3%        left to the chip
+rail  block, R11 sign-off   share of the 3%        left to the chip
 ===== ===================== ====================== ======================
 VDD   1.24 mV               0.10%                  2.90% (34.8 mV)
 VSS   1.41 mV               0.12%                  2.88% (34.6 mV)
 ===== ===================== ====================== ======================
 
-Over the same workload the block draws 63.8 mW at the typical corner (R10
-sign-off of release 1.1, power), about 53 mA at 1.20 V, of which the SRAMs
+Over the same workload the block draws 63.8 mW at the typical corner (R11
+sign-off of release 1.2, power; 63.8 mW for release 1.1 in R10), about 53 mA at 1.20 V, of which the SRAMs
 take 11.0 mW and the clock network 19.1 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
@@ -418,9 +455,10 @@ combine cells at -40 C with SRAMs at -55 C.
 Hand-off views
 --------------
 
-``make views`` builds release 1.1's views into ``build/views/`` from the
-ECO's database ``build/eco/eco.odb``, and ``make views RELEASE=1.0``
-builds release 1.0's into ``build/views-1.0/`` from
+``make views`` builds release 1.2's views into ``build/views/`` from its
+ECO's database ``build/eco-1.2/eco.odb``. ``make views RELEASE=1.1`` builds
+release 1.1's into ``build/views-1.1/`` from ``build/eco/eco.odb``, and
+``make views RELEASE=1.0`` release 1.0's into ``build/views-1.0/`` from
 ``build/flow/m9/final.odb``. Each session is one run of ``flow/views.tcl`` on ``VIEWS_THREADS``
 threads (4 unless set), and the first line of each file names the script
 and the database.
@@ -473,7 +511,8 @@ both. The standard cells are timed with the Liberty that the sign-off reads,
 that of the flow's platform for this kit.
 
 ``make views-check`` (``scripts/check_views.tcl``, results in
-``build/checks/views-1.1/``, or ``views-1.0`` with ``RELEASE=1.0``) reads the views back as the chip will. It checks
+``build/checks/views-1.2/``, or ``views-1.1`` and ``views-1.0`` with
+``RELEASE``) reads the views back as the chip will. It checks
 that all files are present, that the netlist links on the kit's Liberty and
 the supply netlist has the same ports plus ``VDD`` and ``VSS``, and that
 each SDC reads alone on the netlist with both clocks. It links each Liberty
@@ -483,26 +522,29 @@ only and nothing on TopMetal2. At each corner the latency file must lie
 within 5 ps of the routed mean, and each port arc of the model within
 10 ps of routed timing and within its budget. ``make signoff`` runs it too.
 
-On the views that R10 built from release 1.1's database all 47 items
-passed, and so did the 47 on release 1.0's views.
+On the views that R11 built from release 1.2's database all 47 items
+passed, as did the 47 on each of release 1.1's and 1.0's views in R10.
 At both corners the latency files match the routed mean, the port arcs of
 the models lie within 3 ps of routed timing, and every port group is within
 its budget.
 
-``make eco`` writes release 1.1's ``build/eco/eco.gds``, and ``make gds``
-release 1.0's ``build/flow/m9/final.gds``, each from its routed DEF with the
-kit's cell layouts and the SRAM layouts merged (``flow/stream.py``). The
+``make eco-1.2`` writes release 1.2's ``build/eco-1.2/eco.gds``, ``make
+eco`` release 1.1's ``build/eco/eco.gds`` and ``make gds`` release 1.0's
+``build/flow/m9/final.gds``, each from its routed DEF with the kit's cell
+layouts and the SRAM layouts merged (``flow/stream.py``). The
 sign-off's DRC and LVS run on those files.
 
 Release
 -------
 
-Release 1.1 is commit c784476, built and signed off by run R10 (Runs,
-clock-root ECO). It consists of these files from the ECO's database. The
-repository commits only ``runs/signoff.csv``, and ``make signoff`` builds
-them all from a clean checkout. Release 1.0 (commit 981b8be, run R9) stays
-buildable: ``make gds`` and ``make views RELEASE=1.0`` give its files, and
-R10 rebuilt its final database byte for byte and signed it off again.
+Release 1.2 is commit ab5e1fe, built and signed off by run R11 (Runs,
+coefficient-bound ECO). It consists of these files from its ECO's
+database. The repository commits only ``runs/signoff.csv``, and ``make
+signoff`` builds them all from a clean checkout. Releases 1.1 (commit
+c784476, run R10) and 1.0 (commit 981b8be, run R9) stay buildable: ``make
+eco``, ``make gds`` and ``make views`` with ``RELEASE=1.1`` or
+``RELEASE=1.0`` give their files. R11 rebuilt both final databases byte for
+byte, and ``make signoff-1.1`` signs them off again as R10 did.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +552,8 @@ R10 rebuilt its final database byte for byte and signed it off again.
 
    * - files
      - command
-   * - ``build/eco/eco.gds``
-     - ``make eco``
+   * - ``build/eco-1.2/eco.gds``
+     - ``make eco-1.2``
    * - ``build/views/coconut_dcu.lef``
      - ``make views``
    * - ``build/views/coconut_dcu_slow.lib``, ``build/views/coconut_dcu_fast.lib``
@@ -524,9 +566,11 @@ R10 rebuilt its final database byte for byte and signed it off again.
      - ``make views``
    * - ``build/views/coconut_dcu_func.sdc``, ``build/views/coconut_dcu_scan_shift.sdc``
      - ``make views``
-   * - views check, printed, with its session logs in ``build/checks/views-1.1/``
+   * - ``build/eco-1.2/scan_chains.txt`` (chain lengths)
+     - ``make eco-1.2``
+   * - views check, printed, with its session logs in ``build/checks/views-1.2/``
      - ``make views-check``
-   * - ``build/signoff/coconut_dcu_eco/report.json``, ``runs/signoff.csv``
+   * - ``build/signoff/coconut_dcu_bound/report.json``, ``runs/signoff.csv``
      - ``make signoff SIGNOFF_ARGS=--record``
 
 Known weaknesses
@@ -545,3 +589,8 @@ Known weaknesses
 - The timing models and latency files scale only the wires' capacitance
   for each corner, as the sign-off does, and take their resistance at
   nominal (see Hand-off views).
+- In releases 1.0 and 1.1 a coefficient access has no upper bound while
+  fields of two shots follow each other at the full rate (Register port).
+  Release 1.2 bounds it.
+- Release 1.2's scan chain 6 is one flop longer than in releases 1.0 and
+  1.1, so a test program written for one release does not shift the other.

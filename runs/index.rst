@@ -225,6 +225,24 @@ table describe the runs that decided something.
      - 24, 25 after the reroute
      - 0 router markers, KLayout DRC and LVS clean
      - 584,609 placed
+   * - T2
+     - ed1b985
+     - coefficient-bound ECO on R10's release 1.1 database, incremental route, sign-off of release 1.2's configuration without --record (runs/coef_bound_eco.rst)
+     - +0.243 (sign-off)
+     - 0
+     - +0.057
+     - --
+     - 0 router markers, KLayout DRC and LVS clean
+     - 584,716 placed
+   * - R11
+     - ab5e1fe
+     - make signoff from a clean checkout, --record: releases 1.0 and 1.1 rebuilt equal to R10's, release 1.2 by its ECO and signed off (runs/coef_bound_eco.rst)
+     - +0.243 (sign-off, release 1.2)
+     - 0
+     - +0.057
+     - 24, 25 after the reroute
+     - 0 router markers, KLayout DRC and LVS clean
+     - 584,716 placed
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------

@@ -22,6 +22,30 @@ coconut_dcu,setup_slack_ns,0.243852
 coconut_dcu,synth_cells,30131
 coconut_dcu,timed_endpoints,15548
 coconut_dcu,wire_length_um,1.99531e+06
+coconut_dcu_bound,bench_coefficient_ack_cfg_edges,7
+coconut_dcu_bound,bench_cycles,34900
+coconut_dcu_bound,bench_field1_shots_per_kcycle,250
+coconut_dcu_bound,bench_field2_shots_per_kcycle,500
+coconut_dcu_bound,bench_field3_shots_per_kcycle,500
+coconut_dcu_bound,bench_field4_shots_per_kcycle,500
+coconut_dcu_bound,bench_input_to_output_cycles,13
+coconut_dcu_bound,bench_queue_highest_occupancy,256
+coconut_dcu_bound,bench_shots_per_kcycle,500
+coconut_dcu_bound,bench_workload_end_ns,252883
+coconut_dcu_bound,bench_workload_start_ns,195140
+coconut_dcu_bound,cell_area_um2,584716
+coconut_dcu_bound,core_area_um2,1.73811e+06
+coconut_dcu_bound,die_area_um2,1.92893e+06
+coconut_dcu_bound,excepted_endpoints,1182
+coconut_dcu_bound,exceptions,13
+coconut_dcu_bound,hold_slack_ns,0.057073
+coconut_dcu_bound,max_delays_ns,67.3
+coconut_dcu_bound,period_ns,7.3
+coconut_dcu_bound,power_mw,63.7852
+coconut_dcu_bound,setup_slack_ns,0.242907
+coconut_dcu_bound,synth_cells,30263
+coconut_dcu_bound,timed_endpoints,15552
+coconut_dcu_bound,wire_length_um,1.99552e+06
 coconut_dcu_eco,bench_cycles,34900
 coconut_dcu_eco,bench_field1_shots_per_kcycle,250
 coconut_dcu_eco,bench_field2_shots_per_kcycle,500

@@ -6,53 +6,60 @@ The routed layout of release 1.0 (run R9, `runs/index.rst`): the three queue
 macros and the two table macros in the south and second rows, the
 coefficient macros on the north edge, logic in the front channel and the
 middle band, and the registers of each macro in the rows beside its pins.
-Release 1.1 adds one clock buffer beside the `clk` pin and is otherwise the
-same layout.
+Release 1.1 adds one clock buffer beside the `clk` pin, and release 1.2
+six cells in the set loader; both are otherwise the same layout.
 
-The block is signed off as release 1.1. `make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=R10` from a clean checkout of commit c784476,
-with an empty build folder, printed SIGNOFF PASS for both configurations,
-release 1.0's (`signoff/coconut_dcu.toml`) and the ECO's
-(`signoff/coconut_dcu_eco.toml`), and every own check passed in the same
-run. `signoff run signoff/coconut_dcu_eco.toml --release` on that build
-also printed SIGNOFF PASS (31 checks, the record and `frozen` among them,
-DRC with the main rules in 849 s, since a release of over 10,000 cells
-leaves out the extra rules).
+The block is signed off as release 1.2, which bounds the time of a
+coefficient access through the register port. `make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=R11` from a clean checkout of commit ab5e1fe,
+with an empty build folder, rebuilt releases 1.0 and 1.1 equal to run R10's
+(the hashes of `final.odb`, `final.def` and `eco.def` compared and printed),
+made release 1.2 from 1.1's database by its ECO, printed SIGNOFF PASS for
+release 1.2's configuration (`signoff/coconut_dcu_bound.toml`; its `lock`
+not applicable, as no copy of the locked limits lay beside that clone), and every
+own check passed on release 1.2. `signoff run signoff/coconut_dcu_bound.toml
+--release` on that build, from a clone of the same commit beside the locked
+limits and with R11's `runs/signoff.csv`, printed SIGNOFF PASS with 31
+checks passing, `lock` and `record` among them.
 
-## Targets against release 1.1
+## Targets against release 1.2
 
-Every figure is from run R10, release 1.1's configuration
-(`signoff/coconut_dcu_eco.toml`), unless noted.
+Every figure is from run R11, release 1.2's configuration, unless noted.
+Release 1.1's figures are from run R10.
 
 | target | required | measured | source |
 |---|---|---|---|
-| compute clock, slow corner, 5% OCV, extracted | 7.30 ns, setup slack >= 0 | +0.243 ns (release 1.0: +0.244) | sign-off `slack` |
-| hold, fast corner | >= 0 | +0.057 ns (release 1.0: +0.050) | sign-off `slack` |
+| compute clock, slow corner, 5% OCV, extracted | 7.30 ns, setup slack >= 0 | +0.243 ns (release 1.1: +0.243, 1.0: +0.244) | sign-off `slack` |
+| hold, fast corner | >= 0 | +0.057 ns (release 1.1: +0.057, 1.0: +0.050) | sign-off `slack` |
 | configuration clock | 20 ns, asynchronous | met | sign-off `slack`, `constrained` |
 | scan shift | 40 ns on both clocks | met (+6.308 ns setup) | sign-off `slack`, mode `scan_shift` |
 | throughput | >= 500 shots per kcycle | 500 (333 at `EVAL_MULTIPLIERS` = 6) | sign-off `bench` and `goals`, `tb/run_variants.sh` |
 | latency, queue read to `dac_data` | <= 14 cycles | 10 cycles (13 from shot input to `dac_data`) | specification, pipeline table; sign-off `bench` |
 | outline | 1.5:1 at 56%, at most 1,928,934 um2 | 1701.00 x 1134.00 um, 55.81% | sign-off `goals`, `scripts/check_floorplan.tcl` |
-| cells | about 31,000 | 30,131 with buffers, 24,420 without | sign-off `size` |
+| cells | about 31,000 | 30,263 with buffers, 24,600 without, in the synthesis of release 1.2's RTL (release 1.0: 30,131, 24,420) | sign-off `size` |
 | static IR drop | 3% per rail | VDD 0.10%, VSS 0.12% | sign-off `ir` |
 | evaluator stages within 25% of the slowest | spread <= 1.825 ns | 0.847 ns (level 1 first 6.070 ns, level 3 first 5.223 ns, data path from the launch clock pin) | `doc/eval_stages.rst` |
 | registers at the SRAM pins | every cell on a macro signal net within 150 um | 119.1 um | `scripts/check_floorplan.tcl` |
-| DRC, LVS, antennas, routing | clean | clean (DRC main and extra rules in 2,399 s) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| clock-pin slew at typical | <= 150 ps | 117.6 ps worst of 3421 pins | sign-off `clocks` |
-| port registers near the mean clock arrival | <= 0.5 ns | 0.339 ns (`clk`), 0.017 ns (`cfg_clk`) | sign-off `clocks` |
+| DRC, LVS, antennas, routing | clean | clean (DRC main and extra rules in 1413 s) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| clock-pin slew at typical | <= 150 ps | 117.6 ps worst of 3422 pins | sign-off `clocks` |
+| port registers near the mean clock arrival | <= 0.5 ns | 0.338 ns (`clk`), 0.017 ns (`cfg_clk`) | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty limits | met (worst SRAM input 0.468 ns against 0.595 ns) | sign-off `electrical` |
 | RTL against netlist | proved | proved | sign-off `rtl`, `equiv` |
-| ECO against release 1.0 | logic, pins, outline and placement kept | kept: 1 cell added, none moved, removed or resized, 4 nets rerouted | sign-off `frozen` |
-| `clk` pin capacitance | <= 0.030 pF at both corners | 0.0235 pF slow, 0.0244 pF fast (release 1.0: 0.471, 0.399) | views' Liberty, `scripts/check_clock_root.py` |
-| mean `clk` arrival, sign-off | no later than release 1.0 | 2.362 ns slow, 1.119 ns fast (release 1.0: 2.683, 1.196) | sign-off `clocks`, `scripts/check_clock_root.py` |
-| sign-off arrival against the latency file, slow | within 0.15 ns | +0.062 ns (2.362 against 2.300) | `scripts/check_clock_root.py` |
+| ECO against release 1.1 | pins, outline and placement kept | kept: 6 cells added (a few dozen expected), none moved, removed or resized, 15 nets rerouted | sign-off `frozen` |
+| coefficient access, `reg_req` to `reg_ack` | no longer than a table access: 4 + floor((12 + C) r) `cfg_clk` edges, 9 at 137 and 50 MHz | at most 8 in each bench run at 137 and 50 MHz, under any shot stream; 14 in the run with `clk` at 16 ns, whose bound 4 + floor(13 r) is 14 there (a table access: 15) (releases 1.0 and 1.1: no bound) | sign-off `bench` (`COEF_BOUND`, run `coef_stream`) |
+| issue slots per coefficient access | at most one | 4 slots for 8 accesses in a stretch of two-shot fields | sign-off `bench`, run `coef_stream` |
+| `clk` pin capacitance | <= 0.030 pF at both corners, as in release 1.1 | 0.0235 pF slow, 0.0244 pF fast (release 1.0: 0.471, 0.399) | views' Liberty, `scripts/check_coef_bound.py` |
+| mean `clk` arrival, sign-off | as in release 1.1 (2.362, 1.119 ns, R10) | 2.362 ns slow, 1.119 ns fast (release 1.0: 2.683, 1.196) | sign-off `clocks`, `scripts/check_coef_bound.py` |
+| sign-off arrival against the latency file, slow | within 0.15 ns | +0.062 ns (2.362 against 2.300) | `scripts/check_coef_bound.py` |
 | power | | 63.8 mW in the workload window | sign-off `power` |
 
 The worst setup path is still the register port's read multiplexer
 (`reg_bank.command_addr[2]` to `reg_bank.bank_rdata[5]`), and the worst
-hold path runs from `shot_data[46]` to its input register. The ECO moved
-setup by 1 ps and hold by +7 ps: the new buffer changed the arrival at the
-root's seven loads, each by its own amount.
+hold path runs from `shot_data[46]` to its input register. Release 1.2's
+ECO left both as in 1.1 to the picosecond: the paths through its new cells
+have 0.492 ns of setup slack or more at the slow corner and 0.182 ns of hold
+slack or more at the fast corner (`eco/coef_bound_report.tcl`). Release
+1.1's ECO had moved setup by 1 ps and hold by +7 ps against 1.0.
 
 The RTL was frozen at commit 3b44ac7 with the outline above (specification,
 Floorplan). Two changes followed with their reasons from routed run R1e
@@ -72,33 +79,70 @@ every two cycles of the 137 MHz compute clock. Configuration arrives on a
 four-phase register port on its own 50 MHz clock.
 
 The block is one flat hard macro, `coconut_dcu`, on IHP SG13G2 with seven SRAM
-macros and about 30,100 standard cells (24,400 without buffers) at synthesis.
+macros and about 30,300 standard cells (24,600 without buffers) in the synthesis
+of release 1.2's RTL (R11).
 
 
 ## Own checks
 
-`make signoff` runs these after the sign-off command, on each release's
-final layout, netlist and views, and then the ECO's own targets. In R10
-all passed for both releases.
+`make signoff` runs these after the sign-off command, on release 1.2's
+final layout, netlist and views, and then the ECO's own targets. In R11
+all passed; R10 ran them on releases 1.0 and 1.1.
 
-| check | covers | R10 |
+| check | covers | R11 |
 |---|---|---|
 | `scripts/check_floorplan.tcl` | die ratio, utilization, macro rows and orientation, keep-outs, macro pin distances, pin sides and layers, routing layers, scan chains | passed, 45 items |
 | `scripts/check_macro_inputs.py` | no asynchronous reset on flops that drive SRAM inputs | passed |
 | `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus) | passed |
-| `scripts/sim_scan_shift.sh` | shift through all eight chains | passed, 96 bits intact in each |
+| `scripts/sim_scan_shift.sh` | shift through all eight chains, at the lengths of the ECO's chain report | passed, 96 bits intact in each |
 | `scripts/check_gds_topmetal2.py` | nothing on TopMetal2 | passed |
 | `scripts/check_views.tcl` | hand-off views read back as the chip reads them | passed, every item |
 | `scripts/report_eval_stages.tcl` | the 25% rule on the evaluator stages, stage table | passed, spread 0.847 ns |
 | `scripts/write_clone_list.tcl` | cloned registers and the registers at risk, routed slack | passed, `runs/clones.rst` |
-| `scripts/check_clock_root.py` | the ECO's targets: `clk` pin capacitance, mean arrival against release 1.0 and against the latency file, setup and hold within 20 ps of release 1.0 | passed |
+| `make r10-hashes` | releases 1.0 and 1.1 rebuilt byte for byte as in R10 (`final.odb`, `final.def`, `eco.def`) | passed |
+| `scripts/check_coef_bound.py` | the ECO's targets: `clk` pin capacitance and mean arrival as in release 1.1, the arrival against the latency file, setup and hold within 20 ps of R10's release 1.1 | passed |
+| `scripts/check_clock_root.py` | release 1.1's ECO targets against release 1.0 (`make signoff-1.1`) | passed in R10 |
+| `tb/run_patch_mutants.sh` (CI) | mutants of the patched lines of release 1.2's RTL against its bench | 14 of 15 caught, one listed as equivalent (CI of commit ab5e1fe) |
 
 Each was seen to fail on a bad input, as listed in `runs/index.rst` (own
-checks on bad inputs), in `runs/clock_root_eco.rst` or in the commit that
-added it. Skew and insertion delay at the port registers and the throughput
-are judged by the sign-off command (`clocks`, `bench`, `goals`).
+checks on bad inputs), in `runs/clock_root_eco.rst`, `runs/coef_bound_eco.rst`
+or in the commit that added it. Skew and insertion delay at the port
+registers and the throughput are judged by the sign-off command (`clocks`,
+`bench`, `goals`).
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+- A coefficient access through the register port is bounded. In releases
+  1.0 and 1.1 it waited for as long as fields of two shots followed each
+  other at the full rate (design review, R-5). In 1.2 a waiting access
+  takes the coefficient macros ahead of a load start or a restart, so its
+  acknowledge comes at `clk` edge 10 to 13 and `reg_ack` at most
+  4 + floor(13 r) `cfg_clk` edges after `reg_req` (8 at 137 and 50 MHz,
+  against 9 for a table access), whatever the shot stream (interface notes,
+  Register port timing). Each access costs the stream at most one issue
+  slot.
+- The RTL change is `eco/coef_bound.patch` on `dcu_set_loader`, applied to
+  a copy of the frozen RTL (`make rtl-1.2`), so `rtl/` and release 1.0's
+  build are unchanged (specification, Release 1.2). In the layout it is an
+  ECO on release 1.1's database (`eco/coef_bound.tcl`): four gates, one
+  scan register (`set_loader.restart_held`, chain 6 is now 471 flops) and
+  its tie cell, placed in fill beside the set loader's logic, with 14 nets
+  routed again incrementally in 163 s (R11) and no cell moved
+  (`runs/coef_bound_eco.rst`).
+
+  ![Coefficient-bound ECO: the six new cells in green and the routes of their nets in red, among the set loader's cells](doc/images/coef_bound_eco.png)
+
+- Release 1.2's bench (`design-1.2.json`) checks the new bound on every
+  coefficient access of every run, and one run adds `coef_stream`:
+  coefficient reads and writes among back-to-back two-shot fields, with
+  restarts. That run fails on release 1.1's RTL. `tb/run_patch_mutants.sh`
+  applies mutants to the patched lines, and CI runs it beside the function
+  checks of both RTLs.
+- `make signoff` now signs off release 1.2 alone, after checking that
+  releases 1.0 and 1.1 rebuild equal to R10's. `make signoff-1.1` signs off
+  1.0 and 1.1 side by side as R10 did.
+
+## Changes from release 1.0 to 1.1
 
 - The `clk` pin drives one `sg13g2_buf_16` (`clk_root_buffer`), placed
   60 um from the pin in fill, which drives the seven root cells of the
@@ -123,24 +167,31 @@ are judged by the sign-off command (`clocks`, `bench`, `goals`).
 
 | release | commit | run | built by | configuration | sign-off |
 |---|---|---|---|---|---|
-| 1.1 | c784476 | R10 | `make eco` on release 1.0's final database | `signoff/coconut_dcu_eco.toml` | SIGNOFF PASS, and with `--release` |
-| 1.0 | 981b8be | R9 (and R10) | `make gds` | `signoff/coconut_dcu.toml` | SIGNOFF PASS in R9, with `--release`, and again in R10 |
+| 1.2 | ab5e1fe | R11 | `make eco-1.2` on release 1.1's final database, RTL `make rtl-1.2` | `signoff/coconut_dcu_bound.toml` | SIGNOFF PASS, and with `--release` |
+| 1.1 | c784476 | R10 (rebuilt equal in R11) | `make eco` on release 1.0's final database | `signoff/coconut_dcu_eco.toml` | SIGNOFF PASS in R10, and with `--release` |
+| 1.0 | 981b8be | R9 (rebuilt equal in R10 and R11) | `make gds` | `signoff/coconut_dcu.toml` | SIGNOFF PASS in R9, with `--release`, and again in R10 |
 
-`make signoff` builds both hand-offs from a clean checkout; nothing of them
-is committed. `make views` builds release 1.1's views, and `make views
-RELEASE=1.0` release 1.0's.
+`make signoff` builds the three hand-offs from a clean checkout and signs
+off release 1.2; nothing of them is committed. R11 did not sign off 1.0 and
+1.1 again, since it rebuilt their databases equal to R10's. `make
+signoff-1.1` signs both off side by side as in R10, and either alone is
+`signoff run signoff/coconut_dcu.toml` (or `signoff/coconut_dcu_eco.toml`)
+followed by `make views feed-points-check own-checks RELEASE=1.0` (or
+`RELEASE=1.1`). `make views` builds release 1.2's views, and `make views
+RELEASE=1.1` or `RELEASE=1.0` the older ones.
 
-| view | release 1.1 | release 1.0 | command |
+| view | release 1.2 | release 1.1 and 1.0 | command |
 |---|---|---|---|
-| layout | `build/eco/eco.gds` | `build/flow/m9/final.gds` | `make eco`, `make gds` |
-| abstract | `build/views/coconut_dcu.lef` | `build/views-1.0/coconut_dcu.lef` | `make views` |
-| timing models | `build/views/coconut_dcu_slow.lib`, `coconut_dcu_fast.lib` | `build/views-1.0/...` | `make views` |
-| clock insertion at the ports | `build/views/clock_latency_slow.txt`, `clock_latency_fast.txt` | `build/views-1.0/...` | `make views` |
-| netlists without and with supplies | `build/views/coconut_dcu.v`, `coconut_dcu_power.v` | `build/views-1.0/...` | `make views` |
-| parasitics | `build/views/coconut_dcu_slow.spef`, `coconut_dcu_fast.spef` | `build/views-1.0/...` | `make views` |
-| constraints by mode | `build/views/coconut_dcu_func.sdc`, `coconut_dcu_scan_shift.sdc` | `build/views-1.0/...` | `make views` |
-| check of the views | `build/checks/views-1.1/` | `build/checks/views-1.0/` | `make views-check` |
-| sign-off report | `build/signoff/coconut_dcu_eco/report.json` | `build/signoff/coconut_dcu/report.json` | `make signoff` |
+| layout | `build/eco-1.2/eco.gds` | `build/eco/eco.gds`, `build/flow/m9/final.gds` | `make eco-1.2`, `make eco`, `make gds` |
+| abstract | `build/views/coconut_dcu.lef` | `build/views-1.1/...`, `build/views-1.0/...` | `make views` |
+| timing models | `build/views/coconut_dcu_slow.lib`, `coconut_dcu_fast.lib` | as above | `make views` |
+| clock insertion at the ports | `build/views/clock_latency_slow.txt`, `clock_latency_fast.txt` | as above | `make views` |
+| netlists without and with supplies | `build/views/coconut_dcu.v`, `coconut_dcu_power.v` | as above | `make views` |
+| parasitics | `build/views/coconut_dcu_slow.spef`, `coconut_dcu_fast.spef` | as above | `make views` |
+| constraints by mode | `build/views/coconut_dcu_func.sdc`, `coconut_dcu_scan_shift.sdc` | as above | `make views` |
+| scan chains | `build/eco-1.2/scan_chains.txt` | `build/flow/m9/place.log` | `make eco-1.2`, `make place` |
+| check of the views | `build/checks/views-1.2/` | `build/checks/views-1.1/`, `views-1.0/` | `make views-check` |
+| sign-off report | `build/signoff/coconut_dcu_bound/report.json` | `build/signoff/coconut_dcu_eco/`, `coconut_dcu/` | `make signoff`, `make signoff-1.1` |
 
 `doc/integration.rst` is written for the chip integrator: pins, clocks and
 their insertion delay, budgets, resets, scan, supplies and the IR share, SRAM
@@ -148,9 +199,9 @@ settings and the views. `doc/spec.rst` is the specification,
 `doc/eval_stages.rst` the generated stage table and `runs/clones.rst` the
 generated clone list.
 
-What was run: R10 as above, `signoff run signoff/coconut_dcu_eco.toml
+What was run: R11 as above, `signoff run signoff/coconut_dcu_bound.toml
 --release` on its build (SIGNOFF PASS), and CI (`make ci`, below) on a clean
-checkout of the last commit. What was not: no flat timing with a chip, no
+checkout of the last commit; for releases 1.1 and 1.0, R10 and R9. What was not: no flat timing with a chip, no
 silicon, and no analysis of the SRAMs' insides (LVS treats them as black
 boxes, and their timing rests on the kit's Liberty models).
 
@@ -185,20 +236,38 @@ boxes, and their timing rests on the kit's Liberty models).
   from the pin, so a reset during a table or coefficient write can corrupt
   the macro (design review, R-1) in that mode. The interface notes state it,
   and no run tests it.
-- The register port's coefficient accesses have no upper bound under
-  back-to-back two-shot fields (interface notes, Register port timing), and
-  the bench checks their maximum only with the shot link quiet.
+- In releases 1.0 and 1.1 a coefficient access through the register port
+  has no upper bound under back-to-back two-shot fields (design review,
+  R-5), and their bench checks its maximum only with the shot link quiet.
+  Release 1.2 bounds it, and its bench checks the bound on every access.
+- Release 1.2's ECO finds its patch points by the structure that synthesis
+  gave release 1.0's set loader (an OR3, a NAND4, a NAND2 and a NAND3 after
+  named registers), and stops with a message where that structure is not
+  found. A new synthesis of the flow would need the change made in the RTL
+  itself rather than by this script.
+- `restart_held` joins scan chain 6, so release 1.2's chains differ from
+  1.1's in length (471 in place of 470 flops), and a test program must take
+  the lengths of the release it tests (`build/eco-1.2/scan_chains.txt`).
 - The mutants check passes with 27 of 30 and 19 of 20 on the default draw,
-  and with 30 of 30 and 20 of 20, 29 of 30 and 19 of 20, and 29 of 30 and
-  19 of 20 on seeds 1 to 3. Each survivor is equivalent to the design in
+  on release 1.0's RTL and bench (and 30 of 30 and 20 of 20, 29 of 30 and
+  19 of 20, and 29 of 30 and 19 of 20 on seeds 1 to 3) and on release
+  1.2's (30 of 30 and 20 of 20, 29 of 30 and 19 of 20, and 29 of 30 and
+  20 of 20 on seeds 1 to 3). Each survivor is equivalent to the design in
   the sign-off's zero-delay simulation at the specified clocks. On the
   default draw these are a settling register bit that the output stage
   samples back at its true value, a select bit that the simulator
   truncates, the settling table macro's clock inverted, and an extra
   read-data load that is always overwritten (`tb/test_plan.rst`, Mutants).
-  The register-port bounds and the `test_mode` run now catch the
-  survivors that release 1.0 left: the front end's `gap` counter, the
-  reserved-slot compare and the scan-mode reset select.
+  On release 1.2 the bound shortened the coefficient access that release
+  1.0's `reset_cfg` had cut, and seed 3 left `reg_bank.cancelled` stuck at
+  0 until commit ab5e1fe added a cut table read to `reset_cfg`, which
+  R11 signed off and CI runs on both RTLs. The rarer path to the same state, an `rst_n` pulse
+  while the compute side acknowledges (design review, R-2), reaches it at
+  7.3 ns only when the request falls within 0.3 ns after a `clk` edge and
+  has no test.
+  The register-port bounds and the `test_mode` run catch the survivors
+  that release 1.0 left: the front end's `gap` counter, the reserved-slot
+  compare and the scan-mode reset select.
 
 ## Running it
 
@@ -206,17 +275,21 @@ The test command, which CI runs from a clean checkout through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/coconut_dcu.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks, `signoff run --early` on the placed
-database, the floorplan and scan check and the macro-input reset query.
-`make eco` builds release 1.1 from release 1.0's final database, which it
-builds first if it is absent. `make signoff` rebuilds both releases to GDS,
-builds both sets of views, runs the sign-off of both configurations side by
-side (`SIGNOFF_JOBS` cores each, 7 unless set), then the own checks on each
-release and the ECO's targets (`make signoff SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`, and `RUN=R10` names the run in the generated stage
-table and clone list). On eight threads it takes about two and a half
-hours, half of it in the sign-off. Start it with `HOME` set (an empty value
+It runs `signoff run --only lock,design,bench,coverage,mutants` on release
+1.0's configuration (the frozen RTL and its bench) and on release 1.2's
+(the patched RTL in `build/rtl-1.2` and its bench), the mutants of the
+patched lines (`tb/run_patch_mutants.sh`), the flow through placement with
+its checks, `signoff run --early` on the placed database, the floorplan and
+scan check and the macro-input reset query. `make eco` builds release 1.1
+from release 1.0's final database, and `make eco-1.2` release 1.2 from
+1.1's, each building what it starts from if it is absent. `make signoff`
+rebuilds all three to GDS, compares the hashes of 1.0's and 1.1's databases
+with R10's (`runs/r10_hashes.txt`), builds release 1.2's views, runs its
+sign-off on `SIGNOFF_JOBS` cores (14 unless set), then the own checks on
+release 1.2 and the ECO's targets (`scripts/check_coef_bound.py`). `make
+signoff SIGNOFF_ARGS=--record` renews release 1.2's rows of
+`runs/signoff.csv`, and `RUN=R11` names the run in the generated stage
+table and clone list. On eight threads R11 took 71 minutes. Start it with `HOME` set (an empty value
 serves): the kit's magic, which the sign-off's LVS runs, crashes when
 `HOME` is unset (runs R7 and R8).
 
@@ -232,13 +305,14 @@ reference model with its standard library alone.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level bench and the six-multiplier run script |
+| `tb/` | self-checking top-level bench, the six-multiplier run script and the patch-mutant script |
 | `model/` | bit-exact reference model |
 | `tests/cases/` | vectors made by `tests/cases/gen_cases.py` from the model |
 | `constraints/` | SDC by mode (`func`, `scan_shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | the clock-root ECO of release 1.1, its report and picture |
+| `eco/` | the clock-root ECO of release 1.1 and the coefficient-bound ECO of release 1.2 (with its RTL patch), their reports and pictures |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configurations of both releases, their common part and the specification's limits |
+| `design.json`, `design-1.2.json` | design files of the frozen RTL and of release 1.2's patched RTL |
+| `signoff/` | sign-off configurations of the three releases, their common part and the specification's limits |
 | `doc/` | specification, interface notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
