@@ -248,6 +248,14 @@ boxes, and their timing rests on the kit's Liberty models).
 - `restart_held` joins scan chain 6, so release 1.2's chains differ from
   1.1's in length (471 in place of 470 flops), and a test program must take
   the lengths of the release it tests (`build/eco-1.2/scan_chains.txt`).
+- Release 1.2's ECO scripts repeat parts of release 1.1's: the cell
+  placement in fill and the incremental route of `eco/coef_bound.tcl`
+  follow `eco/clock_root.tcl`, and `eco/coef_bound_report.tcl`,
+  `eco/coef_bound_picture.py` and `scripts/check_coef_bound.py` follow
+  `eco/report.tcl`, `eco/picture.py` and `scripts/check_clock_root.py`
+  (five pairs of six to about 25 lines). Release 1.1's scripts are kept as
+  they were so that it rebuilds byte for byte, and a shared library for
+  both would change the inputs of release 1.1's ECO.
 - The mutants check passes with 27 of 30 and 19 of 20 on the default draw,
   on release 1.0's RTL and bench (and 30 of 30 and 20 of 20, 29 of 30 and
   19 of 20, and 29 of 30 and 19 of 20 on seeds 1 to 3) and on release
