@@ -1,4 +1,4 @@
-include = ["signoff/coconut_dcu.limits.toml", "signoff/coconut_dcu.common.toml"]
+include = ["signoff/coconut_dcu.limits.toml", "signoff/coconut_dcu.common.toml", "signoff/coconut_dcu.power.toml"]
 design = "design.json"
 
 [vars]
