@@ -14,6 +14,19 @@ UTILIZATION ?= 0.56
 DIE_HEIGHT ?= 1134.00
 THREADS ?= 8
 PLACE_DENSITY ?= 0.60
+# A macro plan of the release's own (flow/macro_plan_2.0.tcl) and its
+# variant; empty keeps the plan of releases 1.0 to 1.2.
+MACRO_PLAN ?=
+MACRO_PLAN_VARIANT ?=
+# Release 2.0's additions, off for 1.x: spare cells after global placement,
+# a clock tree on a planned trunk, and an incremental route after the last ECO.
+SPARE_CELLS ?= 0
+CLOCK_TRUNK ?= 0
+ECO_ROUTE ?= full
+GLOBAL_ROUTER ?= cugr
+ifeq ($(filter $(ECO_ROUTE),full incremental),)
+$(error ECO_ROUTE is full or incremental, not '$(ECO_ROUTE)')
+endif
 BUILD_DIR ?= build/flow/m$(EVAL_MULTIPLIERS)
 RTL_FILES ?= rtl/dcu_pkg.sv $(filter-out rtl/dcu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/coconut_dcu_func.sdc
@@ -23,7 +36,8 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/coconut_dcu_common.sdc
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EVAL_MULTIPLIERS=$(EVAL_MULTIPLIERS) \
   CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) UTILIZATION=$(UTILIZATION) DIE_HEIGHT=$(DIE_HEIGHT) \
-  SDC_FUNC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY) TMPDIR=/tmp
+  SDC_FUNC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY) MACRO_PLAN=$(MACRO_PLAN) \
+  MACRO_PLAN_VARIANT=$(MACRO_PLAN_VARIANT) SPARE_CELLS=$(SPARE_CELLS) CLOCK_TRUNK=$(CLOCK_TRUNK) GLOBAL_ROUTER=$(GLOBAL_ROUTER) TMPDIR=/tmp
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's input files and settings. It is rewritten
@@ -56,7 +70,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	@grep -A3 "Chip area" $(BUILD_DIR)/synth_stat.txt | head -3
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/pins.tcl,$(UTILIZATION) $(DIE_HEIGHT))
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/pins.tcl $(MACRO_PLAN),$(UTILIZATION) $(DIE_HEIGHT) $(MACRO_PLAN_VARIANT))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 \
@@ -71,7 +85,8 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	  || { tail -20 $(BUILD_DIR)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/pins.tcl flow/clone.tcl flow/stitch.tcl flow/macro_registers.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(PLACE_DENSITY))
+	$(call stamp,$(filter-out FORCE,$^) flow/place.tcl flow/pins.tcl flow/clone.tcl flow/stitch.tcl flow/macro_registers.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(MACRO_PLAN) $(SDC_FILES) \
+	  $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(PLACE_DENSITY) $(SPARE_CELLS))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 \
@@ -79,7 +94,8 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	@cat $(BUILD_DIR)/place.summary.txt
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES) \
+	  $(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl flow/clock_balance.tcl),$(CLOCK_TRUNK))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \
@@ -95,7 +111,7 @@ $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.stamp
 	@cat $(BUILD_DIR)/repair.summary.txt
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repair.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/reroute.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/route.tcl flow/reroute.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),$(GLOBAL_ROUTER))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 \
@@ -103,7 +119,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/reroute.tcl > $(BUILD_DIR)/reroute.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/reroute.log; exit 1; }
 	@cat $(BUILD_DIR)/route.summary.txt
-	@grep "Total wire overflow" $(BUILD_DIR)/route.log $(BUILD_DIR)/reroute.log
+	@grep -E "Total wire overflow|^Total +[0-9]+ +[0-9]+ " $(BUILD_DIR)/route.log $(BUILD_DIR)/reroute.log
 
 # Detailed routing takes most of an hour, so the routed timing report is a
 # target of its own and never deletes the database when it fails. The stage
@@ -115,9 +131,14 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/detail_route.log; exit 1; }
 
-# Repair on the extracted parasitics of the routed design
+# Repair on the extracted parasitics of the routed design. With
+# ECO_ROUTE=incremental only the nets of the cells that flow/eco.tcl changed
+# are routed again after it; the full route stays the default, and with it
+# the stamp of releases 1.0 to 1.2.
+ECO_ROUTE_SCRIPT := $(if $(filter incremental,$(ECO_ROUTE)),flow/eco_route.tcl,flow/final_route.tcl)
+ECO_ROUTE_FILES := $(if $(filter incremental,$(ECO_ROUTE)),flow/eco_route.tcl)
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/routed.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/postroute.tcl flow/final_route.tcl flow/eco.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES),)
+	$(call stamp,$(filter-out FORCE,$^) flow/postroute.tcl flow/final_route.tcl flow/eco.tcl flow/pin_cells.tcl flow/route_steps.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES) $(ECO_ROUTE_FILES),)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/postroute.tcl > $(BUILD_DIR)/postroute.log 2>&1 \
@@ -129,9 +150,10 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }
 	@cat $(BUILD_DIR)/eco.summary.txt
-	ROUTE_IN=eco.odb ROUTE_OUT=final.odb ROUTE_DEF=final.def $(FLOW_ENV) $(OPENROAD) flow/final_route.tcl \
+	ROUTE_IN=eco.odb ROUTE_OUT=final.odb ROUTE_DEF=final.def $(FLOW_ENV) $(OPENROAD) $(ECO_ROUTE_SCRIPT) \
 	  > $(BUILD_DIR)/eco_route.log 2>&1 || { tail -30 $(BUILD_DIR)/eco_route.log; exit 1; }
 	@grep "Number of violations" $(BUILD_DIR)/eco_route.log | tail -1
+	$(if $(ECO_ROUTE_FILES),@cat $(BUILD_DIR)/eco_route.summary.txt)
 
 $(BUILD_DIR)/final.summary.txt: $(BUILD_DIR)/final.odb flow/final_report.tcl flow/route_steps.tcl flow/reports.tcl $(SDC_FILES)
 	$(FLOW_ENV) $(OPENROAD) flow/final_report.tcl > $(BUILD_DIR)/final_report.log 2>&1 \
@@ -192,6 +214,10 @@ $(RTL_DIR_1.2)/patch.log: $(RTL_DIR_1.2)/rtl.stamp
 	@cat $@
 	@! grep -q offset $@ || { echo "FAIL $(RTL_PATCH_1.2) applies to rtl/ only with an offset"; exit 1; }
 
+# A flow whose RTL_FILES are the patched copy makes it first.
+$(RTL_FILES_1.2): $(RTL_DIR_1.2)/patch.log ;
+$(BUILD_DIR)/synth.stamp: $(filter $(RTL_DIR_1.2)/%,$(RTL_FILES))
+
 # The patched RTL synthesised alone, the reference of release 1.2's
 # equivalence check
 $(SYNTH_DIR_1.2)/synth.stamp: $(RTL_DIR_1.2)/patch.log FORCE
@@ -202,12 +228,35 @@ $(SYNTH_DIR_1.2)/synth.v: $(SYNTH_DIR_1.2)/synth.stamp
 	  > $(SYNTH_DIR_1.2)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR_1.2)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR_1.2)/cell_count.txt
 
+# RELEASE 2.0
+# Release 1.2's function laid out anew on a smaller outline, from synthesis
+# of the patched RTL to GDS in build/flow/compact, with its own macro plan,
+# spare cells, clock trunk and incremental ECO route. Its files are made by
+# the same flow with these settings (make place-2.0, make final-2.0 and so
+# on for a stage).
+# Its thread count is pinned apart from THREADS, at 6, so that make signoff
+# can build it beside the 8-thread rebuild of releases 1.0 to 1.2 within
+# the machine's 15 cores, and so that it repeats exactly.
+BUILD_DIR_2.0 ?= build/flow/compact
+THREADS_2.0 ?= 6
+FLOW_2.0 = BUILD_DIR=$(BUILD_DIR_2.0) THREADS=$(THREADS_2.0) RTL_FILES="$(RTL_FILES_1.2)" DIE_HEIGHT=1084.86 \
+  MACRO_PLAN=flow/macro_plan_2.0.tcl SPARE_CELLS=1 CLOCK_TRUNK=1 ECO_ROUTE=incremental GLOBAL_ROUTER=fastroute
+
+ifneq ($(BUILD_DIR),$(BUILD_DIR_2.0))
+$(addprefix $(BUILD_DIR_2.0)/,synth.v floorplan.odb place.odb final.odb final.gds): FORCE
+	@$(MAKE) --no-print-directory $(FLOW_2.0) $@
+
+%-2.0: FORCE
+	@$(MAKE) --no-print-directory $(FLOW_2.0) $*
+endif
+
 # CONTINUOUS INTEGRATION
 # The function checks of the frozen RTL and of release 1.2's, the flow through
 # placement with its own checks, and the constraints held to the
 # specification's limits on the placed database.
 SIGNOFF_CONFIG := signoff/coconut_dcu.toml
 SIGNOFF_CONFIG_1.2 := signoff/coconut_dcu_bound.toml
+SIGNOFF_CONFIG_2.0 := signoff/coconut_dcu_compact.toml
 CI_DIR := build/ci
 
 .PHONY: ci ci-function ci-function-1.2 ci-flow
@@ -223,12 +272,15 @@ ci-function-1.2: $(RTL_DIR_1.2)/patch.log
 	signoff run $(SIGNOFF_CONFIG_1.2) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-1.2
 	bash tb/run_patch_mutants.sh $(CI_DIR)/patch_mutants  # mutants of the patched lines, from the testbench
 
-ci-flow: $(BUILD_DIR)/place.odb
+ci-flow: $(BUILD_DIR)/place.odb $(BUILD_DIR_2.0)/place.odb
 	PLACED_ODB=$(BUILD_DIR)/place.odb FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(BUILD_DIR)/synth.v
 	bash scripts/sim_four_state.sh $(BUILD_DIR)/synth.v $(CI_DIR)/four_state
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb --out $(CI_DIR)/early
+	PLACED_ODB=$(BUILD_DIR_2.0)/place.odb FLOORPLAN_ODB=$(BUILD_DIR_2.0)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
+	  RELEASE=2.0 openroad -no_init -exit scripts/check_floorplan.tcl
+	signoff run $(SIGNOFF_CONFIG_2.0) --early $(BUILD_DIR_2.0)/place.odb --out $(CI_DIR)/early-2.0
 
 # CLOCK-ROOT ECO
 # Release 1.1 is release 1.0's routed database with one buffer at the clk
@@ -299,25 +351,34 @@ $(ECO_DIR_1.2)/eco.png: $(ECO_DIR_1.2)/eco.odb eco/coef_bound_picture.py
 
 # HAND-OFF VIEWS
 # LEF, Liberty at both corners, netlists, SPEF and SDC of the routed block,
-# for release 1.2 in build/views, and with RELEASE=1.1 or RELEASE=1.0 in
-# build/views-1.1 or build/views-1.0. The scan chains of 1.0 and 1.1 are
-# those that placement stitched, and 1.2's those that its ECO reports.
-RELEASE ?= 1.2
+# for release 2.0 in build/views, and with RELEASE=1.2, 1.1 or 1.0 in
+# build/views-1.2 and so on. The scan chains of 1.0, 1.1 and 2.0 are those
+# that placement stitched, and 1.2's those that its ECO reports.
+RELEASE ?= 2.0
 RELEASE_DB_1.0 := $(BUILD_DIR)/final.odb
 RELEASE_DB_1.1 := $(ECO_DIR)/eco.odb
 RELEASE_DB_1.2 := $(ECO_DIR_1.2)/eco.odb
+RELEASE_DB_2.0 := $(BUILD_DIR_2.0)/final.odb
 RELEASE_GDS_1.0 := $(BUILD_DIR)/final.gds
 RELEASE_GDS_1.1 := $(ECO_DIR)/eco.gds
 RELEASE_GDS_1.2 := $(ECO_DIR_1.2)/eco.gds
+RELEASE_GDS_2.0 := $(BUILD_DIR_2.0)/final.gds
 RELEASE_VIEWS_1.0 := build/views-1.0
 RELEASE_VIEWS_1.1 := build/views-1.1
-RELEASE_VIEWS_1.2 := build/views
+RELEASE_VIEWS_1.2 := build/views-1.2
+RELEASE_VIEWS_2.0 := build/views
 RELEASE_CONFIG_1.0 := signoff/coconut_dcu.toml
 RELEASE_CONFIG_1.1 := signoff/coconut_dcu_eco.toml
 RELEASE_CONFIG_1.2 := signoff/coconut_dcu_bound.toml
+RELEASE_CONFIG_2.0 := signoff/coconut_dcu_compact.toml
 RELEASE_CHAINS_1.0 := $(BUILD_DIR)/place.log
 RELEASE_CHAINS_1.1 := $(BUILD_DIR)/place.log
 RELEASE_CHAINS_1.2 := $(ECO_DIR_1.2)/scan_chains.txt
+RELEASE_CHAINS_2.0 := $(BUILD_DIR_2.0)/place.log
+RELEASE_FLOW_1.0 := $(BUILD_DIR)
+RELEASE_FLOW_1.1 := $(BUILD_DIR)
+RELEASE_FLOW_1.2 := $(BUILD_DIR)
+RELEASE_FLOW_2.0 := $(BUILD_DIR_2.0)
 VIEWS_DIR := $(RELEASE_VIEWS_$(RELEASE))
 VIEWS_DB := $(RELEASE_DB_$(RELEASE))
 VIEWS_THREADS ?= 4
@@ -353,7 +414,7 @@ endef
 
 VIEWS_RUN = SDC_FUNC=$(SDC_FUNC) SDC_SCAN_SHIFT=$(SDC_SHIFT) THREADS=$(VIEWS_THREADS) TMPDIR=/tmp \
   openroad -no_init -threads $(VIEWS_THREADS) -exit flow/views.tcl
-$(foreach release,1.0 1.1 1.2,$(eval $(call views_rules,$(RELEASE_VIEWS_$(release)),$(RELEASE_DB_$(release)))))
+$(foreach release,1.0 1.1 1.2 2.0,$(eval $(call views_rules,$(RELEASE_VIEWS_$(release)),$(RELEASE_DB_$(release)))))
 
 # The views read back as the chip will read them: the LEF and each Liberty
 # model linked in a wrapper, each SDC alone on the netlist, and the models'
@@ -367,8 +428,13 @@ views-check: views
 # The [power] sources in the sign-off configuration are generated from the
 # TopMetal1 straps of the database. feed-points rewrites them in place, and
 # feed-points-check fails when the committed list no longer matches. The
-# ECOs leave the grid as it was, so every release shares one list.
-FEED_CONFIG := signoff/coconut_dcu.common.toml
+# ECOs leave the grid as it was, so releases 1.0 to 1.2 share one list, and
+# release 2.0's grid on its own outline has its own.
+FEED_CONFIG_1.0 := signoff/coconut_dcu.power.toml
+FEED_CONFIG_1.1 := $(FEED_CONFIG_1.0)
+FEED_CONFIG_1.2 := $(FEED_CONFIG_1.0)
+FEED_CONFIG_2.0 := signoff/coconut_dcu_compact.power.toml
+FEED_CONFIG = $(FEED_CONFIG_$(RELEASE))
 FEED_DB ?= $(VIEWS_DB)
 FEED_RUN = FEED_DB=$(FEED_DB) openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/feed_points.tcl
 
@@ -388,30 +454,45 @@ feed-points-check: $(FEED_DB)
 	       echo "FAIL feed points in $(FEED_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds release 1.0 to GDS, release 1.1 by its ECO and release 1.2 by its
-# ECO on 1.1. The rebuilt 1.0 and 1.1 must equal run R10's byte for byte
-# (runs/r10_hashes.txt), so that 1.2 starts from the database that was
-# signed off. Then the sign-off of release 1.2, the project's own checks on
-# its final layout and the ECO's targets against R10's release 1.1 are run.
-# Every check runs, and the target fails at the end when any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
-# RUN names the run in the generated stage table and clone list.
+# make signoff builds release 2.0 from synthesis to GDS, signs it off, runs
+# the project's own checks and target checks on it, and rebuilds releases
+# 1.0 to 1.2, whose databases must equal those of runs R10 and R11 byte for
+# byte (runs/r10_hashes.txt, runs/r11_hashes.txt). Every check runs, and the
+# target fails at the end when any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from this run's figures. RUN names the run in the
+# generated stage table, clone list and spare list.
 #
-# make signoff-1.1 signs off releases 1.0 and 1.1 side by side as in R10,
-# with half of SIGNOFF_JOBS each. Either one alone is signed off by
-# signoff run signoff/coconut_dcu.toml (or signoff/coconut_dcu_eco.toml),
-# then make views feed-points-check own-checks RELEASE=1.0 (or RELEASE=1.1).
+# make signoff-1.2 signs off release 1.2 as in run R11, and make signoff-1.1
+# releases 1.0 and 1.1 side by side as in R10, with half of SIGNOFF_JOBS
+# each. Either one alone is signed off by signoff run signoff/coconut_dcu.toml
+# (or signoff/coconut_dcu_eco.toml), then make views feed-points-check
+# own-checks RELEASE=1.0 (or RELEASE=1.1).
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 14
 RUN ?= $(shell git rev-parse --short HEAD)
 R10_HASHES := runs/r10_hashes.txt
 R10_FILES := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(ECO_DIR)/eco.def
+R11_HASHES := runs/r11_hashes.txt
+R11_FILES := $(ECO_DIR_1.2)/eco.def
 
-.PHONY: signoff-1.1 r10-hashes
+.PHONY: signoff-1.2 signoff-1.1 release-hashes r10-hashes r11-hashes
 
-signoff: $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
+signoff: $(RELEASE_GDS_2.0) $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
 	@failed=""; \
-	$(MAKE) --no-print-directory r10-hashes || failed="$$failed r10-hashes"; \
+	$(MAKE) --no-print-directory release-hashes || failed="$$failed release-hashes"; \
+	$(MAKE) --no-print-directory views feed-points-check RELEASE=2.0 || failed="$$failed views-2.0"; \
+	mkdir -p build/checks; \
+	signoff run $(RELEASE_CONFIG_2.0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-2.0.log 2>&1 \
+	  || failed="$$failed signoff-2.0"; \
+	cat build/checks/signoff-2.0.log; \
+	$(MAKE) --no-print-directory own-checks RELEASE=2.0 || failed="$$failed own-checks-2.0"; \
+	$(MAKE) --no-print-directory compact-check || failed="$$failed compact-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off of release 2.0, own checks and targets passed, releases 1.0 to 1.2 rebuilt as recorded"
+
+signoff-1.2: $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
+	@failed=""; \
+	$(MAKE) --no-print-directory release-hashes || failed="$$failed release-hashes"; \
 	$(MAKE) --no-print-directory views feed-points-check RELEASE=1.2 || failed="$$failed views-1.2"; \
 	mkdir -p build/checks; \
 	signoff run $(RELEASE_CONFIG_1.2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff-1.2.log 2>&1 \
@@ -419,8 +500,8 @@ signoff: $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
 	cat build/checks/signoff-1.2.log; \
 	$(MAKE) --no-print-directory own-checks RELEASE=1.2 || failed="$$failed own-checks-1.2"; \
 	$(MAKE) --no-print-directory coef-bound-check || failed="$$failed coef-bound-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: sign-off of release 1.2, own checks and ECO targets passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.2: sign-off of release 1.2, own checks and ECO targets passed"
 
 signoff-1.1: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
 	@failed=""; \
@@ -441,7 +522,21 @@ signoff-1.1: $(RELEASE_GDS_1.0) $(RELEASE_GDS_1.1)
 	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-1.1: sign-off of releases 1.0 and 1.1 and own checks passed"
 
-# The hash list holds exactly these files, in this order.
+release-hashes:
+	@failed=""; \
+	$(MAKE) --no-print-directory r10-hashes || failed="$$failed r10-hashes"; \
+	$(MAKE) --no-print-directory r11-hashes || failed="$$failed r11-hashes"; \
+	if [ -n "$$failed" ]; then exit 1; fi
+
+# Each hash list holds exactly these files, in this order.
+r11-hashes:
+	@mkdir -p build/checks
+	sha256sum $(R11_FILES) > build/checks/r11_hashes.txt
+	@cat build/checks/r11_hashes.txt
+	@if diff $(R11_HASHES) build/checks/r11_hashes.txt; \
+	then echo "PASS r11-hashes: release 1.2 rebuilt as in R11"; \
+	else echo "FAIL r11-hashes: rebuilt database differs from $(R11_HASHES)"; exit 1; fi
+
 r10-hashes:
 	@mkdir -p build/checks
 	sha256sum $(R10_FILES) > build/checks/r10_hashes.txt
@@ -454,13 +549,15 @@ r10-hashes:
 # On one release's final layout, netlist and views, after its sign-off.
 OWN_DIR = build/checks/own-$(RELEASE)
 FINAL_NETLIST = $(VIEWS_DIR)/coconut_dcu.v
+FLOW_DIR = $(RELEASE_FLOW_$(RELEASE))
+SPARE_LIST := doc/spare_cells.rst
 
-.PHONY: own-checks clock-root-check coef-bound-check
+.PHONY: own-checks clock-root-check coef-bound-check compact-check spare-check
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
 	@failed=""; \
-	PLACED_ODB=$(VIEWS_DB) FLOORPLAN_ODB=$(BUILD_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" \
+	PLACED_ODB=$(VIEWS_DB) FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb SETTINGS="flow/kit.tcl flow/route_steps.tcl" RELEASE=$(RELEASE) \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	TMPDIR=/tmp python3 scripts/check_macro_inputs.py $(FINAL_NETLIST) || failed="$$failed check_macro_inputs"; \
 	bash scripts/sim_four_state.sh $(FINAL_NETLIST) $(OWN_DIR)/four_state || failed="$$failed sim_four_state"; \
@@ -471,8 +568,9 @@ own-checks:
 	  STAGES_RST=$(OWN_DIR)/eval_stages.rst \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/report_eval_stages.tcl || failed="$$failed report_eval_stages"; \
 	ODB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/coconut_dcu_slow.spef THREADS=$(VIEWS_THREADS) RUN=$(RUN) \
-	  PLACED_ODB=$(BUILD_DIR)/place.odb CLONE_TXT=$(BUILD_DIR)/clone.txt CLONES_RST=$(OWN_DIR)/clones.rst \
+	  PLACED_ODB=$(FLOW_DIR)/place.odb CLONE_TXT=$(FLOW_DIR)/clone.txt CLONES_RST=$(OWN_DIR)/clones.rst \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/write_clone_list.tcl || failed="$$failed write_clone_list"; \
+	if [ "$(RELEASE)" = 2.0 ]; then $(MAKE) --no-print-directory spare-check || failed="$$failed check_spares"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE): failed:$$failed"; exit 1; fi; \
 	echo "own checks of release $(RELEASE) passed"
 
@@ -487,3 +585,15 @@ clock-root-check:
 coef-bound-check:
 	python3 scripts/check_coef_bound.py build/signoff/coconut_dcu_bound/report.json $(RELEASE_VIEWS_1.2) \
 	  runs/signoff.csv coconut_dcu_eco
+
+# Release 2.0's own targets for the clock and power against release 1.2's
+# of run R11, from 2.0's sign-off report and views.
+compact-check:
+	python3 scripts/check_clock_compact.py build/signoff/coconut_dcu_compact/report.json $(RELEASE_VIEWS_2.0)
+
+# Release 2.0's spare cells on its final database, and their list for the
+# integration notes.
+spare-check:
+	@mkdir -p build/checks/own-2.0
+	SPARE_ODB=$(RELEASE_DB_2.0) SPARE_LIST=build/checks/own-2.0/spare_cells.rst \
+	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_spares.tcl

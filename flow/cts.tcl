@@ -30,15 +30,24 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks and the trunk is buffered every 100 um. The tree's wires
-# keep the default rule: with the doubled spacing of the builder's rule, global
-# routing corrupted the usage of a gcell at the clock pin (GRT-0228).
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
-set_propagated_clock [all_clocks]
+# Release 2.0 builds its tree below a planned trunk (flow/clock_trunk.tcl),
+# and its macro clock buffers hang on the trunk of their half of the die.
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $flow_dir/clock_trunk.tcl
+} else {
+  # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+  # at most 8 sinks and the trunk is buffered every 100 um. The tree's wires
+  # keep the default rule: with the doubled spacing of the builder's rule, global
+  # routing corrupted the usage of a gcell at the clock pin (GRT-0228).
+  estimate_parasitics -placement
+  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+  set_propagated_clock [all_clocks]
+  proc macro_clock_source {x} {
+    return $::clock_net
+  }
+}
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
@@ -49,7 +58,7 @@ dict for {name pins} $macro_clock_pins {
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm A] connect [macro_clock_source [$pin_box xMin]]
   [$buffer findITerm X] connect $net
   foreach pin $pins {
     $pin connect $net
@@ -204,6 +213,14 @@ repair_clock_nets
 legalize_holding_port_buffers
 check_placement
 global_connect
+
+# BALANCE BELOW THE TRUNK
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $flow_dir/clock_balance.tcl
+  legalize_holding_port_buffers
+  check_placement
+  global_connect
+}
 
 # TIMING OF THE TREE
 set ::clock_tree_built 1

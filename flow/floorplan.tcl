@@ -101,6 +101,16 @@ lassign [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] coefficient0 coefficient1
 lassign [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist] shaping
 lassign [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist] settling
 
+# Soft blockages keep global placement out of a passage, so that its tracks
+# stay free for the nets that cross it; repair may still put buffers there.
+proc keep_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
 # Macros side by side in a row stand 2 um apart, with no rows between them:
 # at 56% the core is little wider than the coefficient row, and every other
 # micron goes to the passages east of the rows.
@@ -112,63 +122,62 @@ set coefficient_width 784.48
 set coefficient_height 118.78
 set shaping_width 416.64
 
-# Shot queue along the south edge, pins facing the front channel
-place $queue0 $core_left $core_bottom MX
-place $queue1 [expr {$core_left + $queue_width + $macro_gap}] $core_bottom MX
+# Releases 1.0 to 1.2 place the macros as below. A release with a plan of its
+# own names the file in MACRO_PLAN, which places the macros, cuts the rows
+# and keeps its passages free (Specification, Floorplan and Release 2.0).
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+  set plan_step macros
+  source $::env(MACRO_PLAN)
+} else {
+  # Shot queue along the south edge, pins facing the front channel
+  place $queue0 $core_left $core_bottom MX
+  place $queue1 [expr {$core_left + $queue_width + $macro_gap}] $core_bottom MX
 
-# The second row faces down into the front channel. The record rises to the
-# evaluator through the gap between queue macro 2 and the shaping table.
-set channel 150.0
-set record_gap 201.0
-set second_row [expr {$core_bottom + $queue_height + $channel}]
-place $queue2 $core_left $second_row R0
-set shaping_left [expr {$core_left + $queue_width + $record_gap}]
-place $shaping $shaping_left $second_row R0
-place $settling [expr {$shaping_left + $shaping_width + $macro_gap}] $second_row R0
+  # The second row faces down into the front channel. The record rises to the
+  # evaluator through the gap between queue macro 2 and the shaping table.
+  set channel 150.0
+  set record_gap 201.0
+  set second_row [expr {$core_bottom + $queue_height + $channel}]
+  place $queue2 $core_left $second_row R0
+  set shaping_left [expr {$core_left + $queue_width + $record_gap}]
+  place $shaping $shaping_left $second_row R0
+  place $settling [expr {$shaping_left + $shaping_width + $macro_gap}] $second_row R0
 
-# Coefficient macros along the north edge, pins facing the set loader
-set north_row [expr {$core_top - $coefficient_height}]
-place $coefficient0 $core_left $north_row R0
-place $coefficient1 [expr {$core_left + $coefficient_width + $macro_gap}] $north_row R0
+  # Coefficient macros along the north edge, pins facing the set loader
+  set north_row [expr {$core_top - $coefficient_height}]
+  place $coefficient0 $core_left $north_row R0
+  place $coefficient1 [expr {$core_left + $coefficient_width + $macro_gap}] $north_row R0
 
-foreach name [list $queue0 $queue1 $queue2 $shaping $settling $coefficient0 $coefficient1] {
-  [$block findInst $name] setPlacementStatus FIRM
+  foreach name [list $queue0 $queue1 $queue2 $shaping $settling $coefficient0 $coefficient1] {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+
+  # No rows under a macro or its halo
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+
+  # PASSAGE KEEP-OUTS
+  # Vertical layers cannot cross a macro, so every net between the front
+  # channel and the middle band rises through the gaps of the second row,
+  # which are kept free.
+  set row_top [expr {$second_row + $queue_height}]
+  set shaping_box [[$block findInst $shaping] getBBox]
+  set settling_box [[$block findInst $settling] getBBox]
+  set queue2_box [[$block findInst $queue2] getBBox]
+  keep_out [expr {[$queue2_box xMax] / double($dbu)}] $second_row [expr {[$shaping_box xMin] / double($dbu)}] $row_top
+  keep_out [expr {[$shaping_box xMax] / double($dbu)}] $second_row [expr {[$settling_box xMin] / double($dbu)}] $row_top
+  keep_out [expr {[$settling_box xMax] / double($dbu)}] $second_row $core_right $row_top
+
+  # The register port's pins stand on the north edge east of the coefficient
+  # macros, so every net between them and the logic rises through the passage
+  # between coefficient macro 1 and the core's east edge (50 um of rows, 95 um
+  # to the die edge). With the front end's registers and buffers placed in it,
+  # 156 nets crossed it at global route in run R6 (171 Metal4 guides at
+  # y 1050 um), more than its tracks, and the router sent reg_rdata[22] and
+  # reg_rdata[12] round the die (some 4.3 mm each, 0.59 pF). Kept free of
+  # placed logic, the passage carries the port nets alone.
+  set coefficient1_box [[$block findInst $coefficient1] getBBox]
+  keep_out [expr {[$coefficient1_box xMax] / double($dbu)}] $north_row $core_right $core_top
 }
-
-# No rows under a macro or its halo
-cut_rows -halo_width_x $halo -halo_width_y $halo
-
-# PASSAGE KEEP-OUTS
-# Vertical layers cannot cross a macro, so every net between the front
-# channel and the middle band rises through the gaps of the second row. Soft
-# blockages keep global placement out of those gaps, so that their tracks
-# stay free for the crossing nets; repair may still put buffers there.
-proc keep_out {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
-}
-
-set row_top [expr {$second_row + $queue_height}]
-set shaping_box [[$block findInst $shaping] getBBox]
-set settling_box [[$block findInst $settling] getBBox]
-set queue2_box [[$block findInst $queue2] getBBox]
-keep_out [expr {[$queue2_box xMax] / double($dbu)}] $second_row [expr {[$shaping_box xMin] / double($dbu)}] $row_top
-keep_out [expr {[$shaping_box xMax] / double($dbu)}] $second_row [expr {[$settling_box xMin] / double($dbu)}] $row_top
-keep_out [expr {[$settling_box xMax] / double($dbu)}] $second_row $core_right $row_top
-
-# The register port's pins stand on the north edge east of the coefficient
-# macros, so every net between them and the logic rises through the passage
-# between coefficient macro 1 and the core's east edge (50 um of rows, 95 um
-# to the die edge). With the front end's registers and buffers placed in it,
-# 156 nets crossed it at global route in run R6 (171 Metal4 guides at
-# y 1050 um), more than its tracks, and the router sent reg_rdata[22] and
-# reg_rdata[12] round the die (some 4.3 mm each, 0.59 pF). Kept free of
-# placed logic, the passage carries the port nets alone.
-set coefficient1_box [[$block findInst $coefficient1] getBBox]
-keep_out [expr {[$coefficient1_box xMax] / double($dbu)}] $north_row $core_right $core_top
 
 # PINS
 source [file join [file dirname [info script]] pins.tcl]

@@ -32,25 +32,37 @@ view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
 
+def draw_markers(layer, color, boxes):
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    markers = layout.layer(layer, 0)
+    for box in boxes:
+        top.shapes(markers).insert(db.DBox(*box))
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layer}/0@1"
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), properties)
+
+
 # CONGESTION MARKERS
 # Each overflowing gcell of the global router's report is drawn in red.
 if congestion:
-    layout = view.cellview(0).layout()
-    top = view.cellview(0).cell
-    markers = layout.layer(10000, 0)
     pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
     with open(congestion) as report:
-        for line in report:
-            found = pattern.search(line)
-            if found:
-                x0, y0, x1, y1 = (float(value) for value in found.groups())
-                top.shapes(markers).insert(db.DBox(x0, y0, x1, y1))
-    properties = lay.LayerPropertiesNode()
-    properties.source = "10000/0@1"
-    properties.fill_color = 0xff0000
-    properties.frame_color = 0xff0000
-    properties.dither_pattern = 0
-    view.insert_layer(view.begin_layers(), properties)
+        boxes = [[float(value) for value in found.groups()] for found in map(pattern.search, report) if found]
+    draw_markers(10000, 0xff0000, boxes)
+
+# SPARE CELL MARKERS
+# With PICTURE_SPARES naming a spare-cell list (scripts/check_spares.tcl),
+# a blue square of 16 um is drawn over each spare cell.
+spares = os.environ.get("PICTURE_SPARES")
+if spares:
+    row = re.compile(r"^\s*\d+\s+spare_\S+\s+\S+\s+([-\d.]+)\s+([-\d.]+)\s*$")
+    with open(spares) as listing:
+        points = [[float(value) for value in found.groups()] for found in map(row.match, listing) if found]
+    draw_markers(10001, 0x0040ff, [(x - 6, y - 6, x + 10, y + 10) for x, y in points])
 
 # PICTURE
 view.set_config("background-color", "#ffffff")

@@ -27,6 +27,13 @@ proc macro_edges {master} {
   return [lsort -real -index 0 $edges]
 }
 
+# A release with a macro plan of its own takes its pin regions from it.
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+  set plan_step pins
+  source $::env(MACRO_PLAN)
+  return
+}
+
 set pin_die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set queue_edges [macro_edges RM_IHPSG13_2P_256x32_c2_bm_bist]
 set lowest [tcl::mathfunc::min {*}[lmap edge $queue_edges {lindex $edge 1}]]

@@ -35,6 +35,24 @@ source $flow_dir/macro_registers.tcl
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
 release_macro_registers
 
+# PASSAGES HELD FREE
+# Release 2.0's passages are narrower than 1.x's, so once global placement
+# has spread the cells, each soft blockage becomes a hard one, and
+# legalization and repair keep every cell out of it.
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+  set soft_blockages {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend soft_blockages $blockage
+    }
+  }
+  foreach blockage $soft_blockages {
+    set box [$blockage getBBox]
+    odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant value, whose net then spans
 # the die; each group of loads gets a tie cell of its own beside it.
@@ -102,6 +120,11 @@ foreach inst [$block getInsts] {
 }
 summary "macro output buffers: $macro_output_buffers"
 summary "macro input buffers: [buffer_far_macro_inputs macro_input_buffer]"
+
+# SPARE CELLS
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source $flow_dir/spares.tcl
+}
 
 # ELECTRICAL REPAIR
 # The kit's slew limit of 2.5 ns lets repair leave a small buffer on a long

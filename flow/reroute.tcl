@@ -11,7 +11,7 @@ read_sdc $::env(SDC_FUNC)
 # GLOBAL ROUTE AFTER REPAIR
 set_signal_layers
 set_global_route_adjustments
-global_route -use_cugr -allow_congestion -verbose
+global_route_design
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 30 -iterations 5

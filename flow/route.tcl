@@ -39,11 +39,12 @@ foreach inst [$block getInsts] {
 # GLOBAL ROUTE
 set_signal_layers
 set_global_route_adjustments
-# FastRoute left 11,120 overflows where nets from the front channel meet the
-# second macro row, routing them straight over the macros instead of around
-# through its gaps; the CUGR maze stage finds those detours. Remaining
-# overflow is allowed here so that repair can run.
-global_route -use_cugr -allow_congestion -verbose
+# On release 1.0's plan FastRoute left 11,120 overflows where nets from the
+# front channel meet the second macro row, routing them straight over the
+# macros instead of around through its gaps, and the CUGR maze stage finds
+# those detours; release 2.0's plan routes with FastRoute (route_steps.tcl).
+# Remaining overflow is allowed here so that repair can run.
+global_route_design
 
 # TIMING REPAIR AT GLOBAL ROUTE
 # Repair reroutes the nets that it changes in FastRoute's incremental mode,

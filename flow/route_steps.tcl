@@ -6,6 +6,19 @@ proc set_signal_layers {} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
+# Releases 1.0 to 1.2 route globally with CUGR, which found the detours
+# around their second macro row that FastRoute left as overflow. Release
+# 2.0 uses FastRoute (GLOBAL_ROUTER=fastroute): on its plan CUGR reported
+# 651 to 1,579 overflows and detours that cost 2.4 ns of setup, where
+# FastRoute found no overflow and 1 mm less wire (trials, Runs).
+proc global_route_design {} {
+  if {[info exists ::env(GLOBAL_ROUTER)] && $::env(GLOBAL_ROUTER) eq "fastroute"} {
+    global_route -allow_congestion -verbose
+  } else {
+    global_route -use_cugr -allow_congestion -verbose
+  }
+}
+
 proc set_global_route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.50

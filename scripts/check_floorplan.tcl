@@ -22,6 +22,75 @@ proc require_file {path} {
   }
 }
 
+proc signal_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc signal_outputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc has_pin {master name} {
+  return [expr {[$master findMTerm $name] ne "NULL" && [$master findMTerm $name] ne ""}]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [llength [signal_inputs $inst]] == 1 &&
+                [llength [signal_outputs $inst]] == 1 && ![has_pin $master CLK]}]
+}
+
+# RELEASE TARGETS
+# Releases 1.0 to 1.2 share one outline and macro plan. Macro rows run from
+# south to north, each with its item name, orientation, the core edge that
+# it stands against and its macros.
+set macro_kinds {
+  queue       RM_IHPSG13_2P_256x32_c2_bm_bist
+  coefficient RM_IHPSG13_1P_256x64_c2_bm_bist
+  shaping     RM_IHPSG13_1P_256x32_c2_bm_bist
+  settling    RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+set release_targets {
+  1.x {
+    die {} max_die_area {} utilization 56.0 record_gap 200.0 passages no spares {}
+    rows {
+      {south_row  MX {}   {queue queue}}
+      {second_row R0 {}   {queue shaping settling}}
+      {north_row  R0 {}   {coefficient coefficient}}
+    }
+  }
+  2.0 {
+    die {1627.29 1084.86} max_die_area 1775000 utilization 61.34 record_gap 130.0 passages yes spares spare_*
+    rows {
+      {south_row  MX west {queue queue}}
+      {second_row R0 {}   {queue shaping}}
+      {third_row  MX west {coefficient}}
+      {north_row  R0 west {coefficient settling}}
+    }
+  }
+}
+set release 1.x
+if {[info exists ::env(RELEASE)] && $::env(RELEASE) ni {"" 1.0 1.1 1.2}} {
+  set release $::env(RELEASE)
+}
+if {![dict exists $release_targets $release]} {
+  puts "FAIL check_floorplan: no targets for release $release"
+  exit 1
+}
+set targets [dict get $release_targets $release]
+
 # INPUTS
 if {![info exists ::env(PLACED_ODB)]} {
   puts "FAIL check_floorplan: PLACED_ODB not set"
@@ -59,6 +128,16 @@ set aspect_error [expr {$die_width - 1.5 * $die_height}]
 item die_aspect [expr {abs($aspect_error) <= $site_width && $die_width > $die_height}] \
   [format "%.3f x %.3f um, ratio %.5f, width - 1.5 height = %.3f um (limit %.2f um)" \
      $die_width $die_height [expr {$die_width / $die_height}] $aspect_error $site_width]
+if {[dict get $targets die] ne ""} {
+  lassign [dict get $targets die] width height
+  set dbu [$block getDbUnitsPerMicron]
+  set exact [expr {[$die dx] == round($width * $dbu) && [$die dy] == round($height * $dbu)}]
+  set die_area [expr {$die_width * $die_height}]
+  set max_die_area [dict get $targets max_die_area]
+  item die_size [expr {$exact && $die_area <= $max_die_area}] \
+    [format "%.2f x %.2f um (%.2f x %.2f expected), %g rows of %.2f um, %.0f um2 (at most %.0f)" \
+       $die_width $die_height $width $height [expr {$die_height / $row_height}] $row_height $die_area $max_die_area]
+}
 
 # UTILIZATION AT THE FLOORPLAN
 # The specification's figure is taken from the scan-inserted netlist before any
@@ -81,16 +160,18 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-item utilization [expr {abs($utilization - 56.0) <= 0.5}] \
-  [format "%.2f%% = (%.0f cells + %.0f macros) / %.0f um2 core (target 56 +-0.5)" \
-     $utilization $cell_area $macro_area $core_area]
+set target [dict get $targets utilization]
+item utilization [expr {abs($utilization - $target) <= 0.5}] \
+  [format "%.2f%% = (%.0f cells + %.0f macros) / %.0f um2 core (target %g +-0.5)" \
+     $utilization $cell_area $macro_area $core_area $target]
 set same_core [expr {[$floorplan_core xMin] == [$core xMin] && [$floorplan_core yMin] == [$core yMin] &&
                      [$floorplan_core xMax] == [$core xMax] && [$floorplan_core yMax] == [$core yMax]}]
 item same_core $same_core "core of $floorplan_odb against $placed_odb"
 
 # MACRO ROWS AND ORIENTATION
-# Pins lie on the macro's bottom edge. The row on the core's south edge is
-# mirrored to face north, the second row and the north row face south.
+# Pins lie on the macro's bottom edge, so MX faces north and R0 south. A
+# macro on the core's south or north edge is in the first or last row, and
+# the others form the rows between by their bottom edges.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -98,9 +179,31 @@ foreach inst [$block getInsts] {
   }
 }
 item macro_count [expr {[llength $macros] == 7}] "[llength $macros] macros, 7 expected"
-set south {}
-set north {}
-set second {}
+set rows [dict get $targets rows]
+set last_row [expr {[llength $rows] - 1}]
+set row_of [dict create]
+set middle {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[um [expr {[$box yMin] - [$core yMin]}]] < $row_height} {
+    dict set row_of $inst 0
+  } elseif {[um [expr {[$core yMax] - [$box yMax]}]] < $row_height} {
+    dict set row_of $inst $last_row
+  } else {
+    lappend middle $inst
+  }
+}
+set row 0
+set row_bottom ""
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $middle] {
+  if {$row_bottom eq "" || [um [expr {[[$inst getBBox] yMin] - $row_bottom}]] >= $row_height} {
+    incr row
+    set row_bottom [[$inst getBBox] yMin]
+  }
+  dict set row_of $inst [expr {$row < $last_row ? $row : "none"}]
+}
+
+set members [lrepeat [llength $rows] {}]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
@@ -108,15 +211,11 @@ foreach inst $macros {
                     [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   item "inside_core $name" $inside [format "(%.2f %.2f) (%.2f %.2f)" \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {[um [expr {[$box yMin] - [$core yMin]}]] < $row_height} {
-    lappend south $inst
-    set wanted MX
-  } elseif {[um [expr {[$core yMax] - [$box yMax]}]] < $row_height} {
-    lappend north $inst
-    set wanted R0
-  } else {
-    lappend second $inst
-    set wanted R0
+  set row [dict get $row_of $inst]
+  set wanted none
+  if {$row ne "none"} {
+    lset members $row [concat [lindex $members $row] $inst]
+    set wanted [lindex $rows $row 1]
   }
   item "orientation $name" [expr {[$inst getOrient] eq $wanted}] "[$inst getOrient], $wanted expected"
 }
@@ -129,12 +228,34 @@ proc masters {insts} {
   return [lsort $names]
 }
 
-set queue RM_IHPSG13_2P_256x32_c2_bm_bist
-item south_row [expr {[masters $south] eq [list $queue $queue]}] "[masters $south]"
-item north_row [expr {[masters $north] eq {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}}] \
-  "[masters $north]"
-item second_row [expr {[masters $second] eq [lsort [list $queue RM_IHPSG13_1P_256x32_c2_bm_bist \
-                                                      RM_IHPSG13_1P_256x16_c2_bm_bist]]}] "[masters $second]"
+# A row stands against a core edge when no row of cells fits between them.
+set row_order [list 0 $last_row]
+for {set row 1} {$row < $last_row} {incr row} {
+  lappend row_order $row
+}
+foreach row $row_order {
+  lassign [lindex $rows $row] row_name - edge kinds
+  set insts [lindex $members $row]
+  set ok [expr {[masters $insts] eq [lsort [lmap kind $kinds {dict get $macro_kinds $kind}]]}]
+  set edge_text ""
+  if {$edge ne "" && $insts eq ""} {
+    set ok 0
+    set edge_text "no macros"
+  } elseif {$edge ne ""} {
+    set edge_gap 1e9
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set to_edge [expr {$edge eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+      set edge_gap [expr {min($edge_gap, [um $to_edge])}]
+    }
+    set ok [expr {$ok && $edge_gap < $min_keepout}]
+    set edge_text [format ", %.2f um from the core's %s edge (less than %.2f um)" $edge_gap $edge $min_keepout]
+  }
+  item $row_name $ok "[masters $insts]$edge_text"
+}
+set south [lindex $members 0]
+set second [lindex $members 1]
+set north [lindex $members $last_row]
 
 # The record rises through the gap east of queue macro 2, which stands over
 # queue macro 0.
@@ -144,11 +265,12 @@ if {[llength $second_by_x] >= 2 && [llength $south_by_x] >= 1} {
   set west [lindex $second_by_x 0]
   set next [lindex $second_by_x 1]
   set gap [um [expr {[[$next getBBox] xMin] - [[$west getBBox] xMax]}]]
-  set over [expr {[[$west getMaster] getName] eq $queue &&
+  set over [expr {[[$west getMaster] getName] eq [dict get $macro_kinds queue] &&
                   [[$west getBBox] xMin] < [[[lindex $south_by_x 0] getBBox] xMax]}]
-  item record_gap [expr {$over && $gap >= 200.0}] \
-    [format "[$west getName] over [[lindex $south_by_x 0] getName]: %s, gap to [$next getName] %.2f um (at least 200)" \
-       [expr {$over ? "yes" : "no"}] $gap]
+  set min_gap [dict get $targets record_gap]
+  item record_gap [expr {$over && $gap >= $min_gap}] \
+    [format "[$west getName] over [[lindex $south_by_x 0] getName]: %s, gap to [$next getName] %.2f um (at least %g)" \
+       [expr {$over ? "yes" : "no"}] $gap $min_gap]
   set channel [um [expr {[[$west getBBox] yMin] - [[[lindex $south_by_x 0] getBBox] yMax]}]]
   puts [format "     front channel %.2f um high" $channel]
 }
@@ -176,6 +298,53 @@ foreach inst $macros {
   set cell_text [expr {$nearest_cell < 1e9 ? [format "%.2f um" $nearest_cell] : "none placed"}]
   item "keepout [$inst getName]" [expr {$nearest_row >= $min_keepout && $nearest_cell >= $min_keepout}] \
     [format "nearest row %.2f um, nearest cell %s (at least %.2f um)" $nearest_row $cell_text $min_keepout]
+}
+
+# PASSAGES
+# The gaps of the second row and the strip east of it, over the row's
+# height, carry the nets between the front channel and the middle band. A
+# cell stands in a passage when its centre does. Port buffers stay at their
+# pins and repair may add buffers there, so buffers, inverters, tie cells
+# and fill are allowed, and any other cell counts as placed logic.
+if {[dict get $targets passages] && $second eq ""} {
+  item passages 0 "no second row"
+} elseif {[dict get $targets passages]} {
+  set row_bottom [tcl::mathfunc::min {*}[lmap inst $second {[$inst getBBox] yMin}]]
+  set row_top [tcl::mathfunc::max {*}[lmap inst $second {[$inst getBBox] yMax}]]
+  set passages {}
+  foreach inst $second_by_x next [concat [lrange $second_by_x 1 end] core] {
+    set left [[$inst getBBox] xMax]
+    set right [expr {$next eq "core" ? [$core xMax] : [[$next getBBox] xMin]}]
+    if {$right > $left} {
+      lappend passages [list $inst $left $right]
+    }
+  }
+  foreach passage $passages {
+    lassign $passage west left right
+    set logic {}
+    set allowed 0
+    foreach cell [$block getInsts] {
+      set master [$cell getMaster]
+      if {[$master isBlock] || ![$cell isPlaced]} {
+        continue
+      }
+      set box [$cell getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x <= $left || $x >= $right || $y <= $row_bottom || $y >= $row_top} {
+        continue
+      }
+      if {[$master getType] ne "CORE" || [signal_inputs $cell] eq "" || [is_buffer $cell]} {
+        incr allowed
+      } else {
+        lappend logic "[$cell getName] ([$master getName])"
+      }
+    }
+    item "passage east of [$west getName]" [expr {$logic eq ""}] \
+      [format "(%.2f %.2f) (%.2f %.2f), %.2f um wide, buffers, ties and fill %d, logic cells %d %s" \
+         [um $left] [um $row_bottom] [um $right] [um $row_top] [um [expr {$right - $left}]] \
+         $allowed [llength $logic] [lrange $logic 0 5]]
+  }
 }
 
 # MACRO PIN DISTANCES
@@ -334,36 +503,6 @@ item routing_layers [expr {$has_max && $outside eq ""}] \
   "[join $layer_settings {, }] in $settings[expr {$has_max ? {} : {; no MAX_ROUTING_LAYER}}][expr {$outside eq {} ? {} : "; outside Metal1-Metal5: $outside"}]"
 
 # SCAN CHAINS
-proc signal_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc signal_outputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc has_pin {master name} {
-  return [expr {[$master findMTerm $name] ne "NULL" && [$master findMTerm $name] ne ""}]
-}
-
-proc is_buffer {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && [llength [signal_inputs $inst]] == 1 &&
-                [llength [signal_outputs $inst]] == 1 && ![has_pin $master CLK]}]
-}
-
 # Scan data may pass buffers or inverters that repair inserted.
 proc scan_loads {net} {
   set found {}
@@ -419,7 +558,9 @@ proc clock_root {inst} {
 }
 
 set sync_pattern {*first_stage*}
+set spare_pattern [dict get $targets spares]
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 set sync_first 0
 foreach inst [$block getInsts] {
@@ -428,10 +569,12 @@ foreach inst [$block getInsts] {
       !([has_pin $master Q] || [has_pin $master Q_N])} {
     continue
   }
-  if {[has_pin $master SCD]} {
-    lappend scan_flops $inst
-  } else {
+  if {![has_pin $master SCD]} {
     lappend plain_flops $inst
+  } elseif {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
   }
   if {[string match $sync_pattern [$inst getName]]} {
     incr sync_first
@@ -499,9 +642,25 @@ foreach bterm [$block getBTerms] {
 item chain_count [expr {$chain_count == 8}] "$chain_count scan_in ports, 8 expected"
 item chains_stitched [expr {$broken eq ""}] \
   "lengths [join $lengths /]; [expr {$broken eq {} ? {every chain from scan_in to scan_out} : [join $broken {; }]}]"
-set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
-item every_flop_chained [expr {[llength $scan_flops] > 0 && $unchained == 0}] \
-  "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
+set chained 0
+foreach flop $scan_flops {
+  if {[dict exists $on_chain [$flop getName]]} {
+    incr chained
+  }
+}
+item every_flop_chained [expr {[llength $scan_flops] > 0 && $chained == [llength $scan_flops]}] \
+  "$chained of [llength $scan_flops] scan flops on a chain"
+# Spare flops have their scan inputs tied and stay off every chain.
+if {$spare_pattern ne ""} {
+  set spares_on_chain {}
+  foreach flop $spare_flops {
+    if {[dict exists $on_chain [$flop getName]]} {
+      lappend spares_on_chain [$flop getName]
+    }
+  }
+  item spare_flops [expr {$spares_on_chain eq ""}] \
+    "$spare_pattern scan flops [llength $spare_flops], on a chain [llength $spares_on_chain] $spares_on_chain"
+}
 set cfg_chains 0
 set mixed {}
 set index 0
