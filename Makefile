@@ -44,8 +44,8 @@ FLOW_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EVAL_MULTIPLIERS=$(EVAL_MU
 # only when that hash changes, so a stage depends on its stamp's date alone.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE synth floorplan pdn place cts repair route final gds pictures cell-counts clean-flow
@@ -454,10 +454,11 @@ feed-points-check: $(FEED_DB)
 	       echo "FAIL feed points in $(FEED_CONFIG) differ from $(FEED_DB): run make feed-points"; exit 1; }
 
 # SIGN-OFF
-# make signoff builds release 2.0 from synthesis to GDS, signs it off, runs
-# the project's own checks and target checks on it, and rebuilds releases
-# 1.0 to 1.2, whose databases must equal those of runs R10 and R11 byte for
-# byte (runs/r10_hashes.txt, runs/r11_hashes.txt). Every check runs, and the
+# make signoff builds release 2.0 from synthesis to GDS at 6 threads, beside
+# the rebuild of releases 1.0 to 1.2 at THREADS, whose databases must equal
+# those of runs R10 and R11 byte for byte (runs/r10_hashes.txt,
+# runs/r11_hashes.txt). It then signs off release 2.0 and runs the
+# project's own checks and target checks on it. Every check runs, and the
 # target fails at the end when any of them failed. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from this run's figures. RUN names the run in the
 # generated stage table, clone list and spare list.
@@ -475,10 +476,19 @@ R10_FILES := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(ECO_DIR)/eco.def
 R11_HASHES := runs/r11_hashes.txt
 R11_FILES := $(ECO_DIR_1.2)/eco.def
 
-.PHONY: signoff-1.2 signoff-1.1 release-hashes r10-hashes r11-hashes
+.PHONY: signoff-1.2 signoff-1.1 releases-1.x release-hashes r10-hashes r11-hashes
 
-signoff: $(RELEASE_GDS_2.0) $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
+# Releases 1.0 to 1.2 and release 1.2's reference synthesis
+releases-1.x: $(RELEASE_GDS_1.0) eco eco-1.2 $(SYNTH_DIR_1.2)/synth.v
+
+signoff:
 	@failed=""; \
+	mkdir -p build/checks; \
+	$(MAKE) --no-print-directory rtl-1.2 || failed="$$failed rtl-1.2"; \
+	$(MAKE) --no-print-directory $(RELEASE_GDS_2.0) > build/checks/release-2.0.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory releases-1.x || failed="$$failed releases-1.x"; \
+	wait $$second || failed="$$failed release-2.0"; \
+	cat build/checks/release-2.0.log; \
 	$(MAKE) --no-print-directory release-hashes || failed="$$failed release-hashes"; \
 	$(MAKE) --no-print-directory views feed-points-check RELEASE=2.0 || failed="$$failed views-2.0"; \
 	mkdir -p build/checks; \
