@@ -44,8 +44,8 @@ FLOW_ENV := BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EVAL_MULTIPLIERS=$(EVAL_MU
 # only when that hash changes, so a stage depends on its stamp's date alone.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE synth floorplan pdn place cts repair route final gds pictures cell-counts clean-flow
