@@ -183,3 +183,122 @@ function of release 1.2.
        set and a restart among two-shot fields at the full rate; the
        coefficient bound checked on every access of every run. The same run
        fails on release 1.1's RTL.
+
+Release 2.0
+-----------
+
+Rows D-1 to D-9 were written for the derivative on the smaller outline
+before its flow changed, and D-10 and D-11 came out of its floorplan
+trials. Each is a case that would break it, with the check or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - The channels are narrower and the cells fill about 63% of the rows
+       after repair, against 53% in 1.x, so global routing overflows in the
+       channels and at the macro pin edges, and nets between the front
+       channel and the middle band go round row 2 (Known weaknesses of 1.x).
+     - serious
+     - The macro plan leaves 355 um of passages through row 2, and no macro
+       inside the core has connected logic on both of its sides. Global
+       route uses FastRoute, which found no overflow on this plan.
+     - The route stage's overflow line and setup before repair
+       (``make route-2.0``); the floorplan trials F1 to F6 in Runs; the
+       sign-off's ``routing`` and ``drc``
+   * - D-2
+     - The register port's passage of 1.x, 50 um of rows beside
+       coefficient macro 1, has no room on the new core, and 81 pins in
+       85 um of edge overflowed the margin in 1.x.
+     - serious
+     - The register port has 534 um of the north edge east of the settling
+       table, with open rows below it.
+     - ``scripts/check_floorplan.tcl`` (pin sides); the sign-off's port
+       budgets on ``reg_*``
+   * - D-3
+     - A trunk of the project's own is buffered again by the tree builder
+       unless it is left out, and a gated branch below it is not balanced,
+       so its registers launch late (0.9 ns in R6). With the root left to
+       repair, the ``clk`` pin drives the root net (0.471 pF in 1.0).
+     - serious
+     - The trunk's root buffer, spine, hubs and branches are placed by
+       ``flow/clock_trunk.tcl`` and only the nets below them are handed to
+       the tree builder; ``flow/clock_balance.tcl`` then brings every gated
+       and free tree to within 0.1 ns of the mean arrival.
+     - ``scripts/check_clock_compact.py`` (pin capacitance, mean arrival,
+       port-register spread); the sign-off's ``clocks``
+   * - D-4
+     - A spare cell changes function, equivalence, scan or LVS: a spare
+       output drives logic, a spare flop joins a chain and lengthens it, or
+       repair deletes or resizes a spare.
+     - serious
+     - Spares are made after stitching, with every input on a tie cell and
+       every output open, named ``spare_*``; gates and tie cells are held
+       by ``dont_touch``.
+     - ``scripts/check_spares.tcl``; the sign-off's ``equiv``, ``lvs`` and
+       ``drc``; ``scripts/sim_scan_shift.sh`` on the chains of placement
+   * - D-5
+     - A flow change for 2.0 moves the bytes of release 1.0's database or
+       release 1.2's ECO, whose hash run R11 recorded only in part.
+     - serious
+     - Every 2.0 choice is a variable or a file of its own, off by default.
+       The full hash of 1.2's ``eco.def`` was taken from a rebuild at
+       commit 0393450.
+     - ``make r10-hashes`` and ``make r11-hashes``, run by ``make signoff``
+   * - D-6
+     - The floorplan check holds 1.x's utilization and macro rows, so it
+       fails a correct 2.0 floorplan, or passes 1.x's given as 2.0's.
+     - moderate
+     - ``scripts/check_floorplan.tcl`` takes each release's targets from a
+       table, with 1.x's as they were.
+     - ``check_floorplan`` with ``RELEASE=2.0``, seen failing on 1.x's
+       placed database and passing on 2.0's
+   * - D-7
+     - The IR feed points of 1.x lie partly outside the new die, so the
+       drop analysis of 2.0 feeds rails that do not exist.
+     - moderate
+     - Each power grid has its own list, generated from its own database
+       (``signoff/coconut_dcu.power.toml`` for 1.x,
+       ``signoff/coconut_dcu_compact.power.toml`` for 2.0).
+     - ``make feed-points-check`` for each release
+   * - D-8
+     - Spare flops stand outside every chain, so the chain check counts
+       them as unchained flops and fails.
+     - minor
+     - The check counts ``spare_*`` flops apart and fails on a spare that
+       is on a chain.
+     - ``check_floorplan`` item ``spare_flops``, seen failing on a spare
+       wired into a chain and on a non-spare flop taken off its chain
+   * - D-9
+     - The clock targets pull against each other: a buffered root adds a
+       stage, less insertion allows fewer stages, and a small spread of the
+       port registers needs delay added to the early trees, which raises
+       the mean.
+     - moderate
+     - The specification budgets the stages at the slow corner (Release
+       2.0, Clock tree), and the balance step adds delay only to trees more
+       than 0.1 ns early.
+     - ``scripts/check_clock_compact.py``
+   * - D-10
+     - A coefficient macro inside the core with connected logic on both of
+       its sides: in trials F1, F3 and F4 nets between the set loader
+       channel and the middle band went round the macro, and global
+       routing overflowed 1,171 to 1,579 times.
+     - serious
+     - Coefficient macro 0 stands directly on queue macro 2, so that no
+       logic lies between them.
+     - Trials F1 to F5 in Runs; the route stage's overflow line
+   * - D-11
+     - A soft blockage keeps global placement out of a passage, but
+       legalization and repair still put cells there: seven logic cells
+       and a port register stood in the passages of a trial.
+     - moderate
+     - Release 2.0's passages become hard blockages after global placement.
+     - ``check_floorplan`` passage items with ``RELEASE=2.0``

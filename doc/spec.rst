@@ -585,3 +585,163 @@ diff against which the change is reviewed. The patch touches only
 In the netlist the change is four gates, the register and its tie cell.
 The ECO puts ``restart_held`` into scan chain 6 after ``load_owned``, so
 that chain is one flop longer than in releases 1.0 and 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function, the frozen RTL with
+``eco/coef_bound.patch``, laid out anew on a die 8% smaller. It is built by
+the flow from synthesis to GDS in ``build/flow/compact`` (``make final-2.0``),
+not by an ECO, and it brings into the flow what releases 1.1 and 1.2 mended
+or left open: the clock root is buffered by clock tree synthesis on a
+planned trunk, the design carries spare cells, and the last ECO stage routes
+only the nets that it touched. Limits, modes, clocks and port budgets are
+release 1.2's, and every pin stays on its edge. The settings live under
+variables and in files of their own (``flow/macro_plan_2.0.tcl``,
+``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/spares.tcl``,
+``flow/eco_route.tcl``), so that releases 1.0 to 1.2 still build byte for
+byte.
+
+Outline
+~~~~~~~
+
+The outline may cover at most 1,775,000 um2 at exactly 1.5:1. With the
+margins of 1.x, (1.5 h) h <= 1,775,000 gives h <= 1087.8 um, and the
+largest whole number of rows below it is 287 (288 rows give 1,777,709 um2).
+The core's width rounds down to a whole number of sites.
+
+====================== ==================== ====================
+item                   release 1.2          release 2.0
+====================== ==================== ====================
+die                    1701.00 x 1134.00 um 1627.29 x 1084.86 um
+die area               1,928,934 um2        1,765,383 um2
+core                   1630.56 x 1065.96 um 1557.12 x 1016.82 um
+core area              1,738,112 um2        1,583,311 um2
+standard-cell area     417,227 um2          418,384 um2
+macro area             552,777 um2          552,777 um2
+utilization            0.5581               0.6134
+====================== ==================== ====================
+
+The standard-cell area is that of the scan-inserted netlist before timing
+repair, as in the Floorplan section; release 2.0's is the synthesis of the
+patched RTL, 1,157 um2 more than the frozen RTL's, and its floorplan step
+(``make floorplan-2.0``) prints the figures in the right-hand column.
+
+Macro plan
+~~~~~~~~~~
+
+The 1.x plan cannot simply shrink. The two coefficient macros side by side
+are 1,571 um wide, 14 um more than the new core. So one coefficient macro
+must stand inside the core, and any macro inside the core is a wall for
+the vertical layers. The trials (Runs, release 2.0 floorplan trials) showed
+that a wall costs nothing only when the logic on its two sides is not
+connected: where the placer put connected registers on both sides of a
+coefficient macro, their nets went round it, up to 5 mm of global route
+for 0.6 mm of span. We therefore stack coefficient macro 0 directly on
+queue macro 2, halo to halo, so that the pair is one wall with the front
+channel below it and the set loader above it, and no logic between.
+
+- Row 1, south edge, MX: queue macros 0 and 1, west to east, as in 1.x.
+- Row 2, R0, 150 um above row 1: queue macro 2, with its east end under
+  that of coefficient macro 0 (at x = 116.7 um), a record gap of 130 um,
+  and the shaping table.
+- Directly on queue macro 2, MX: coefficient macro 0, pins facing north,
+  20 um above it (two halos, no rows).
+- North edge, R0: coefficient macro 1 at the west, pins facing south, and
+  the settling table beside it.
+
+The front channel holds the input registers, queue control, read capture
+and shaping interpolation as in 1.x. The set loader and shadow rows lie
+between the two coefficient macros, in a channel of 335 um at the west that
+opens east into the middle band, which holds the evaluator, the subfield
+unit, the settling logic below its table and, against the east edge, the
+output stage. The register port has the north edge east of the settling
+table, 534 um of it, with open rows below, so it needs no passage of its
+own.
+
+Two passages rise through row 2: the record gap and the strip east of the
+shaping table, 130 and 225 um wide (355 um against 1.x's 272). Every net
+between the front channel and the middle band crosses row 2 there. Global
+placement sees them as soft blockages; once it has spread the cells, each
+becomes a hard blockage, so that no cell, repair buffer or spare stands in
+them. In the trials with soft blockages only, seven logic cells and a port
+register stayed in the passages.
+
+Pins keep their edges: ``shot_*`` on the west edge across the front
+channel, ``dac_*`` on the east edge above row 2, ``reg_*``, ``cfg_clk``
+and ``cfg_rst_n`` on the north edge east of the settling table, and
+``clk``, ``rst_n``, ``test_mode`` and ``scan_*`` on the south edge east of
+queue macro 1. The 1.x rules hold unchanged: pins facing logic, halos of
+10 um, registers at the macro pins and every cell on a macro signal net
+within 150 um of the pin.
+
+Global route runs with FastRoute in release 2.0. On this plan CUGR, which
+1.x needs for its detours round the second row, reported 651 overflows and
+2.4 ns of setup lost to its detours before repair, where FastRoute found no
+overflow (trial F5, Runs).
+
+Clock tree
+~~~~~~~~~~
+
+The tree of release 2.0 is planned from the ``clk`` pin down and budgeted
+at the slow corner, with the placement estimate of the flow's wire model,
+before any sign-off figure. Every cell obeys the kit's fanout limit of
+eight.
+
+========================= ===================== ======= =========
+stage                     cell                  fanout  budget
+========================= ===================== ======= =========
+pin and root buffer       ``sg13g2_buf_16``     1       0.20 ns
+spine, 60% of the way     ``sg13g2_buf_16``     2       0.25 ns
+hub, one for each half    ``sg13g2_buf_16``     <= 8    0.40 ns
+branch                    ``sg13g2_buf_16``     <= 6    0.30 ns
+clock gate or free buffer ``sg13g2_slgcp_1``,   1       0.30 ns
+                          ``sg13g2_buf_8``
+tree below it, <= 8 sinks builder's buffers     <= 8    0.45 ns
+========================= ===================== ======= =========
+
+The sum, 1.9 ns, is the target for the mean arrival. The root buffer
+stands beside the pin, so that the pin sees its input and some 20 um of
+wire, well under the 0.030 pF allowed. The pin is at the south-east corner
+and most sinks are over 1 mm away, so the spine splits the root wire before
+the hubs. A hub drives the branches of its half of the die and the macro
+clock buffers there; the SRAM clocks thus stay three stages from the pin,
+well ahead of the registers, as in 1.x. Each branch drives at most six
+loads, chosen by a k-means split of the clock gates and of six groups of
+free registers, each group behind an ``sg13g2_buf_8`` at its centroid.
+
+The clock gates hang on the branches directly, so that a gated register
+sees as many stages as a free one: gate and tree against free buffer and
+tree. The tree builder then builds only the nets below the gates and free
+buffers (``-clk_nets``), so it neither buffers the trunk again nor balances
+one net against another. That balance is the project's own step,
+``flow/clock_balance.tcl``, after the tree and its legalization: every tree
+whose registers arrive on average more than 0.10 ns before the mean gets
+one ``sg13g2_buf_4`` in front of its gate or free buffer, and the step
+repeats up to four times. The port registers are behind the gates of the
+shot input, the result and the output stages, so the balance holds them
+near the mean as well.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in groups after global placement and scan
+stitching (``flow/spares.tcl``). A group is one row of nine cells: a scan
+flop ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_mux2_1`` and
+``sg13g2_a21oi_1``, with two ``sg13g2_tielo`` that hold every input low,
+eight inputs each. Every output is open, and the cells are named
+``spare_<group>_<kind>``. The groups stand on a staggered grid planned to
+170 um, so that every placed cell lies within 200 um, in x plus y, of a
+group after legalization; a grid point over a macro or a passage moves to
+the nearest free row, and a region that is still uncovered gets a group of
+its own.
+
+The gates and tie cells are held by ``dont_touch``. A ``dont_touch`` flop
+would stop the tree builder, and a flop whose clock pin is tied is an
+unclocked register to the constraint checks, so the spare flop's clock pin
+is on the tree, where it counts as one more free sink. With every input
+tied, its reset held and its output open, it lies on no timed path, and no
+repair changes it. The spares join no scan chain and are not in the
+synthesized netlist, which the equivalence check allows for cells without
+outputs.
