@@ -8,10 +8,12 @@ set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# A net never takes its driver's name: SPEF then reads the net's inner
+# nodes (name:index) as pins of the cell, and drops them.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net

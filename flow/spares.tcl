@@ -189,7 +189,7 @@ foreach spot $groups {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     if {[string match tie* $kind]} {
-      set tie [odb::dbNet_create $block spare_${group}_$kind]
+      set tie [odb::dbNet_create $block spare_${group}_${kind}_out]
       [$inst findITerm L_LO] connect $tie
     } else {
       foreach iterm [$inst getITerms] {
