@@ -195,11 +195,14 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_nets [join [lmap net [concat $free_nets $gated_nets] {$net getName}]]
+# cfg_clk is listed too, or it keeps no tree at all (run R12: 133 registers
+# on the pin). Without a buffer distance the builder gave the root buffer
+# of each tree 16 loads (R12), over the kit's fanout limit of 8.
+set tree_nets [join [lmap net [concat $free_nets $gated_nets [list [[$block findBTerm cfg_clk] getNet]]] {$net getName}]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 summary "clock trunk: root, spine, 2 hubs, $branch_count branches, [llength $gates] gates on them, [llength $free_nets] free groups, [llength $gated_nets] gated nets"
 

@@ -56,13 +56,13 @@ if congestion:
 
 # SPARE CELL MARKERS
 # With PICTURE_SPARES naming a spare-cell list (scripts/check_spares.tcl),
-# a blue square of 16 um is drawn over each spare cell.
+# a blue square of 30 um is drawn over each spare cell.
 spares = os.environ.get("PICTURE_SPARES")
 if spares:
     row = re.compile(r"^\s*\d+\s+spare_\S+\s+\S+\s+([-\d.]+)\s+([-\d.]+)\s*$")
     with open(spares) as listing:
         points = [[float(value) for value in found.groups()] for found in map(row.match, listing) if found]
-    draw_markers(10001, 0x0040ff, [(x - 6, y - 6, x + 10, y + 10) for x, y in points])
+    draw_markers(10001, 0x0040ff, [(x - 13, y - 13, x + 17, y + 17) for x, y in points])
 
 # PICTURE
 view.set_config("background-color", "#ffffff")

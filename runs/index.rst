@@ -243,6 +243,24 @@ table describe the runs that decided something.
      - 24, 25 after the reroute
      - 0 router markers, KLayout DRC and LVS clean
      - 584,716 placed
+   * - F1 to F6
+     - b4aeaaa (working tree)
+     - release 2.0's floorplan trials through global route, five plans (runs/compact_floorplan.rst)
+     - -0.90 to -2.62 after repair, where repair ran
+     - -13.0 to -53.7
+     - --
+     - 651 to 2,867 (CUGR)
+     - --
+     - 593,443 to 612,244 after repair
+   * - R12
+     - b4aeaaa, with coefficient macro 0 0.42 um lower and trunk and tie nets named as their drivers
+     - release 2.0's flow to the routed database; last route incremental, run by hand (runs/compact_release.rst)
+     - +0.155 after the routed repair
+     - 0
+     - +0.051
+     - 0, 0 after the reroute (FastRoute)
+     - 0 router markers
+     - 589,720 after global-route repair
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------
