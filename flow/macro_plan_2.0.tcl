@@ -99,7 +99,10 @@ if {$plan_step eq "macros"} {
   foreach name [list $queue0 $queue1 $queue2 $shaping $settling $coefficient0 $coefficient1] {
     [$block findInst $name] setPlacementStatus FIRM
   }
-  cut_rows -halo_width_x $halo -halo_width_y $halo
+  # The macros stand where their pins meet the tracks, so an edge can lie
+  # off the site grid: in run R14 the rows east of coefficient macro 0
+  # began 9.98 um from it. Rows are cut 0.5 um wider to keep the 10 um halo.
+  cut_rows -halo_width_x [expr {$halo + 0.5}] -halo_width_y [expr {$halo + 0.5}]
 
   # PASSAGE KEEP-OUTS
   set box_of {}
