@@ -2,7 +2,8 @@ Coconut-DCU integration notes
 =============================
 
 Coconut-DCU (``coconut_dcu``) is a flat hard macro on IHP SG13G2, handed to
-the chip as release 1.2. Shot records enter on the west edge and corrected
+the chip as release 1.2, with release 2.0 on a smaller outline built but
+not yet signed off (Release 2.0). Shot records enter on the west edge and corrected
 shots leave on the east edge. The register port and its clock sit on the
 north edge, and the compute clock, the compute reset and the test ports on
 the south edge. The block contains seven SRAM macros. It routes signals on
@@ -22,6 +23,133 @@ they name R10 (release 1.1) or R9 (release 1.0). The sign-off command
 printed SIGNOFF PASS for release 1.2 in R11, every own check passed in the
 same run, and the release run of its configuration passed too, so release
 1.2 is signed off.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.2's function on a smaller outline, laid out anew
+by the flow (specification, Release 2.0). Its ports, their edges, clocks,
+budgets, resets, scan ports and SRAM settings are those of release 1.2, as
+described in the sections below. What differs is given here, with the
+figures of run R14 (``make signoff`` from a clean checkout of commit
+cfdf5bc). R14 did not sign release 2.0 off: the sign-off failed on the
+clock slew of two pins at the typical corner, and the mean clk arrival,
+the port-register spread and the total power miss their targets (Runs,
+release 2.0 runs). Release 1.2 stays the release to integrate
+until 2.0 passes.
+
+Outline and pins of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF is 1627.29 x 1084.86 um, 1.5:1 and wide east to west, with its
+origin at the south-west corner. The pins, read from R14's LEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 10 6 6 30
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - dir
+     - position (um)
+   * - ``shot_valid``, ``shot_marker``, ``shot_data``
+     - west
+     - Metal3
+     - 82
+     - in
+     - y = 181.0 to 310.8
+   * - ``shot_ready``
+     - west
+     - Metal3
+     - 1
+     - out
+     - y = 239.4
+   * - ``dac_valid``, ``dac_data``
+     - east
+     - Metal3
+     - 109
+     - out
+     - y = 467.9 to 513.2
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - north
+     - Metal2
+     - 46
+     - in
+     - x = 1069.4 to 1553.3
+   * - ``reg_ack``, ``reg_rdata``
+     - north
+     - Metal2
+     - 33
+     - out
+     - x = 1072.3 to 1591.7
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - north
+     - Metal2
+     - 2
+     - in
+     - x = 1586.9, 1571.0
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - 4
+     - in
+     - x = 1457.3, 1565.8, 1570.1, 1456.8
+   * - ``scan_in``
+     - south
+     - Metal2
+     - 8
+     - in
+     - x = 1457.8 to 1461.1
+   * - ``scan_out``
+     - south
+     - Metal2
+     - 8
+     - out
+     - x = 1453.0 to 1456.3
+
+Each signal pin is a 0.20 x 0.72 um rectangle as in 1.x. The LEF obstructs
+Metal1 to Metal5 over the whole outline, and the supply pins are the
+north-south TopMetal1 shapes of the grid: 23 for VDD and
+22 for VSS, each joined where the chip's TopMetal2 straps cross it
+(161 and 154 points at the pitch of Supplies and IR drop).
+
+Clock insertion of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ======== ============== ============== ================
+clock     corner   latency file   sign-off       release 1.2
+                                                 (file, sign-off)
+========= ======== ============== ============== ================
+clk       slow     1.922          1.985          2.300, 2.362
+clk       fast     0.883          0.905          1.098, 1.119
+cfg_clk   slow     0.486          0.606          0.406, 0.533
+cfg_clk   fast     0.225          0.261          0.188, 0.228
+========= ======== ============== ============== ================
+
+The chip's tree brings each clock to our pin earlier by the latency file's
+figure, as for 1.x. The ``clk`` pin drives one ``sg13g2_buf_16`` beside it,
+built by the flow's clock tree step, and presents 0.0229 pF at the slow
+corner and 0.0239 pF at the fast corner. The port registers lie within
+0.4085 ns of the mean arrival of clk at the slow corner (sign-off,
+port skew).
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries 37 groups of spare cells, 333 cells in
+all: in each group a scan flop ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_mux2_1`` and
+``sg13g2_a21oi_1``, with two ``sg13g2_tielo`` that hold every input low.
+Every output is open, and every placed cell lies within 172.0 um, in x
+plus y, of a group. The spare flop's clock pin is on the clk tree and its
+reset is held low, so it sits in reset; the flop is on no scan chain. An
+ECO that uses a spare gate must first clear its ``dont_touch``. The list
+below is generated by ``scripts/check_spares.tcl`` from R14's final
+database (``make spare-check``).
+
+.. include:: spare_cells.rst
 
 Outline and pins
 ----------------

@@ -43,7 +43,7 @@ def draw_markers(layer, color, boxes):
     properties.fill_color = color
     properties.frame_color = color
     properties.dither_pattern = 0
-    view.insert_layer(view.begin_layers(), properties)
+    view.insert_layer(view.end_layers(), properties)
 
 
 # CONGESTION MARKERS
@@ -56,13 +56,13 @@ if congestion:
 
 # SPARE CELL MARKERS
 # With PICTURE_SPARES naming a spare-cell list (scripts/check_spares.tcl),
-# a blue square of 30 um is drawn over each spare cell.
+# a solid magenta square of 40 um is drawn over each spare cell.
 spares = os.environ.get("PICTURE_SPARES")
 if spares:
     row = re.compile(r"^\s*\d+\s+spare_\S+\s+\S+\s+([-\d.]+)\s+([-\d.]+)\s*$")
     with open(spares) as listing:
         points = [[float(value) for value in found.groups()] for found in map(row.match, listing) if found]
-    draw_markers(10001, 0x0040ff, [(x - 13, y - 13, x + 17, y + 17) for x, y in points])
+    draw_markers(10001, 0xff00ff, [(x - 18, y - 18, x + 22, y + 22) for x, y in points])
 
 # PICTURE
 view.set_config("background-color", "#ffffff")

@@ -261,6 +261,15 @@ table describe the runs that decided something.
      - 0, 0 after the reroute (FastRoute)
      - 0 router markers
      - 589,720 after global-route repair
+   * - R14
+     - cfdf5bc
+     - make signoff from a clean checkout, --record: releases 1.0 to 1.2 rebuilt equal to R10's and R11's, release 2.0 built and signed off, SIGNOFF FAIL on clock slew at typical (runs/compact_release.rst)
+     - +0.076 (sign-off, release 2.0)
+     - 0
+     - +0.037
+     - 0, 0 after the reroute (FastRoute)
+     - 0 router markers, KLayout DRC and LVS clean
+     - 603,772 placed
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------

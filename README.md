@@ -1,31 +1,54 @@
 # Coconut-DCU
 
-![Routed layout of coconut_dcu, 1701 x 1134 um](doc/images/coconut_dcu_routed.png)
+![Placed layout of release 2.0, 1627.29 x 1084.86 um, spare groups in magenta](doc/images/compact_placed.png)
 
-The routed layout of release 1.0 (run R9, `runs/index.rst`): the three queue
-macros and the two table macros in the south and second rows, the
-coefficient macros on the north edge, logic in the front channel and the
-middle band, and the registers of each macro in the rows beside its pins.
-Release 1.1 adds one clock buffer beside the `clk` pin, and release 1.2
-six cells in the set loader; both are otherwise the same layout.
+Release 2.0 (run R14, `runs/compact_release.rst`): the shot queue on the
+south edge, queue macro 2 under coefficient macro 0 with the shaping table
+beside them, coefficient macro 1 and the settling table on the north edge,
+the two passages through row 2 kept empty, and the spare-cell groups marked
+in magenta.
 
-The block is signed off as release 1.2, which bounds the time of a
-coefficient access through the register port. `make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=R11` from a clean checkout of commit ab5e1fe,
-with an empty build folder, rebuilt releases 1.0 and 1.1 equal to run R10's
-(the hashes of `final.odb`, `final.def` and `eco.def` compared and printed),
-made release 1.2 from 1.1's database by its ECO, printed SIGNOFF PASS for
-release 1.2's configuration (`signoff/coconut_dcu_bound.toml`; its `lock`
-not applicable, as no copy of the locked limits lay beside that clone), and every
-own check passed on release 1.2. `signoff run signoff/coconut_dcu_bound.toml
---release` on that build, from a clone of the same commit beside the locked
-limits and with R11's `runs/signoff.csv`, printed SIGNOFF PASS with 31
-checks passing, `lock` and `record` among them.
+Release 2.0 is release 1.2's function on an outline 8% smaller, built by
+the flow from synthesis to GDS. `make signoff
+THREADS=8 SIGNOFF_ARGS=--record RUN=R14` from a clean checkout of commit
+cfdf5bc, with an empty build folder, rebuilt releases 1.0 to 1.2 equal to runs R10 and R11 (`PASS r10-hashes`,
+`PASS r11-hashes`), built release 2.0 and ran its sign-off
+(`signoff/coconut_dcu_compact.toml`). Release 2.0 is not signed off: the
+sign-off printed SIGNOFF FAIL with 28 checks passing and `clocks` failing on
+one item (two clock pins at 189 ps of slew against 150 ps at the typical
+corner), and three of its own targets and two floorplan items are missed.
+Each stands in `signoff/pending` with its figure. Releases 1.0 to 1.2
+remain signed off as before (R9 to R11), and release 1.2 is the one to use
+until 2.0 passes.
+
+## Targets against release 2.0
+
+Every figure is from run R14, release 2.0's configuration
+(`signoff/coconut_dcu_compact.toml`), and release 1.2's from run R11.
+
+| target | required | release 2.0 (R14) | source |
+|---|---|---|---|
+| outline | 1.5:1, at most 1,775,000 um2 | 1627.29 x 1084.86 um, 1,765,382 um2, 61.34% by the specification's definition | sign-off `goals`, `scripts/check_floorplan.tcl` |
+| setup, slow corner, 5% OCV, extracted | >= 0 | +0.076 ns (func), +6.301 ns (scan_shift) | sign-off `slack` |
+| hold, fast corner | >= 0 | +0.037 ns | sign-off `slack` |
+| mean `clk` arrival, slow corner | <= 1.9 ns (release 1.2: 2.362) | **1.985 ns, missed** (fast: 0.905 ns) | sign-off `clocks`, `scripts/check_clock_compact.py` |
+| `clk` pin capacitance | <= 0.030 pF at both corners | 0.0229 pF slow, 0.0239 pF fast | views' Liberty, `scripts/check_clock_compact.py` |
+| port registers from the mean arrival | <= 0.339 ns (release 1.2), <= 0.5 ns (sign-off) | **0.4085 ns, missed** against 0.339; passes the sign-off's 0.5 | sign-off `clocks` |
+| latency file against the sign-off's arrival | within 0.15 ns | +0.063 ns slow, +0.022 ns fast (1.922 and 0.883 ns in the file) | `scripts/check_clock_compact.py` |
+| clock network power | below 19.1 mW | 18.86 mW | sign-off `power` |
+| total power, workload window | <= 63.8 mW | **65.45 mW, missed** | sign-off `power` |
+| spare cells | a group within 200 um of every cell, about 1% of the cell area | 37 groups of 9 cells, farthest cell 172.0 um, 4,901 um2 or 0.81% of the final cell area (1.05% at placement) | `scripts/check_spares.tcl` |
+| clock slew at typical | <= 150 ps | **189.4 ps on 2 of 3463 pins, fails** | sign-off `clocks` |
+| throughput, latency | 500 shots per kcycle, <= 14 cycles | 500, 13 cycles | sign-off `bench`, `goals` |
+| DRC, LVS, antennas, routing, IR drop | clean, 3% | clean, 0.12% | sign-off `drc`, `lvs`, `antenna`, `routing`, `ir` |
+| evaluator stages within 25% | spread <= 1.825 ns | 0.804 ns (`doc/eval_stages_2.0.rst`) | `scripts/report_eval_stages.tcl` |
+| registers at the SRAM pins | every cell on a macro signal net within 150 um | **a tie cell at 172.8 um, missed** | `scripts/check_floorplan.tcl` |
 
 ## Targets against release 1.2
 
 Every figure is from run R11, release 1.2's configuration, unless noted.
-Release 1.1's figures are from run R10.
+Release 1.1's figures are from run R10. Releases 1.0 to 1.2 keep these
+figures; R14 rebuilt their databases equal to R10's and R11's.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -85,32 +108,78 @@ of release 1.2's RTL (R11).
 
 ## Own checks
 
-`make signoff` runs these after the sign-off command, on release 1.2's
-final layout, netlist and views, and then the ECO's own targets. In R11
-all passed; R10 ran them on releases 1.0 and 1.1.
+`make signoff` runs these after the sign-off command, on release 2.0's
+final layout, netlist and views (R14), and then its own targets;
+`make signoff-1.2` does the same for release 1.2 (R11).
 
-| check | covers | R11 |
-|---|---|---|
-| `scripts/check_floorplan.tcl` | die ratio, utilization, macro rows and orientation, keep-outs, macro pin distances, pin sides and layers, routing layers, scan chains | passed, 45 items |
-| `scripts/check_macro_inputs.py` | no asynchronous reset on flops that drive SRAM inputs | passed |
-| `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus) | passed |
-| `scripts/sim_scan_shift.sh` | shift through all eight chains, at the lengths of the ECO's chain report | passed, 96 bits intact in each |
-| `scripts/check_gds_topmetal2.py` | nothing on TopMetal2 | passed |
-| `scripts/check_views.tcl` | hand-off views read back as the chip reads them | passed, every item |
-| `scripts/report_eval_stages.tcl` | the 25% rule on the evaluator stages, stage table | passed, spread 0.847 ns |
-| `scripts/write_clone_list.tcl` | cloned registers and the registers at risk, routed slack | passed, `runs/clones.rst` |
-| `make r10-hashes` | releases 1.0 and 1.1 rebuilt byte for byte as in R10 (`final.odb`, `final.def`, `eco.def`) | passed |
-| `scripts/check_coef_bound.py` | the ECO's targets: `clk` pin capacitance and mean arrival as in release 1.1, the arrival against the latency file, setup and hold within 20 ps of R10's release 1.1 | passed |
-| `scripts/check_clock_root.py` | release 1.1's ECO targets against release 1.0 (`make signoff-1.1`) | passed in R10 |
-| `tb/run_patch_mutants.sh` (CI) | mutants of the patched lines of release 1.2's RTL against its bench | 14 of 15 caught, one listed as equivalent (CI of commit ab5e1fe) |
+| check | covers | R14, release 2.0 | R11, release 1.2 |
+|---|---|---|---|
+| `scripts/check_floorplan.tcl` | die ratio and size, utilization, macro rows and orientation, keep-outs, passages (2.0), macro pin distances, pin sides and layers, routing layers, scan chains with spares apart; each release's targets (`RELEASE`) | **failed, 2 of 50 items** (`keepout` 9.98 um, mended since; `macro_pins` 172.8 um) | passed, 45 items |
+| `scripts/check_macro_inputs.py` | no asynchronous reset on flops that drive SRAM inputs | passed | passed |
+| `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus) | passed | passed |
+| `scripts/sim_scan_shift.sh` | shift through all eight chains at the lengths of the stitching | passed, 96 bits intact in each | passed |
+| `scripts/check_gds_topmetal2.py` | nothing on TopMetal2 | passed | passed |
+| `scripts/check_views.tcl` | hand-off views read back as the chip reads them | passed, every item | passed, every item |
+| `scripts/report_eval_stages.tcl` | the 25% rule on the evaluator stages, stage table | passed, spread 0.804 ns (`doc/eval_stages_2.0.rst`) | passed, spread 0.847 ns |
+| `scripts/write_clone_list.tcl` | cloned registers and the registers at risk, routed slack | passed (`runs/clones_2.0.rst`) | passed (`runs/clones.rst`) |
+| `scripts/check_spares.tcl` | spare groups complete, tied, open, unchained, within 200 um of every cell; the spare list | passed, 37 groups, 172.0 um (`doc/spare_cells.rst`) | -- |
+| `scripts/check_clock_compact.py` | release 2.0's clock, power and outline targets against release 1.2's figures of R11 | **failed, 3 of 12** (arrival, port spread, total power) | -- |
+| `make r10-hashes`, `make r11-hashes` | releases 1.0 and 1.1 rebuilt byte for byte as in R10, release 1.2's `eco.def` as in R11 | passed | r10-hashes passed |
+| `scripts/check_coef_bound.py` | release 1.2's ECO targets (`make signoff-1.2`) | -- | passed |
+| `scripts/check_clock_root.py` | release 1.1's ECO targets against release 1.0 (`make signoff-1.1`) | -- | passed in R10 |
+| `tb/run_patch_mutants.sh` (CI) | mutants of the patched lines of release 1.2's RTL against its bench | 14 of 15 caught, one listed as equivalent (CI of commit ab5e1fe) | |
 
+`scripts/check_floorplan.tcl` with `RELEASE=2.0` was seen to fail on
+release 1.2's placed database given as 2.0's (6 of 51 items), on a 2.0
+database with one flop taken off its chain and on one with a spare flop
+wired into a chain; `scripts/check_spares.tcl` on a database without
+spares, with one group's NAND2 deleted and with ten groups removed; and
+`scripts/check_clock_compact.py` on release 1.2's report of R11 (3 of 12
+targets) and on missing figures and files.
 Each was seen to fail on a bad input, as listed in `runs/index.rst` (own
 checks on bad inputs), in `runs/clock_root_eco.rst`, `runs/coef_bound_eco.rst`
 or in the commit that added it. Skew and insertion delay at the port
 registers and the throughput are judged by the sign-off command (`clocks`,
 `bench`, `goals`).
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+- Release 2.0 is release 1.2's function, the frozen RTL with
+  `eco/coef_bound.patch`, laid out anew by the flow from synthesis to GDS
+  on a die 8% smaller: 1627.29 x 1084.86 um (287 rows) in place of
+  1701.00 x 1134.00 um, 61.34% by the specification's definition of
+  utilization (specification, Release 2.0).
+- The macro plan changed, since the two coefficient macros no longer fit
+  side by side on the north edge. Coefficient macro 0 stands directly on
+  queue macro 2, and coefficient macro 1 and the settling table on the north
+  edge; the register port has the north edge east of them. Five plans went
+  through global route first (`runs/compact_floorplan.rst`, trials F1 to
+  F6): every plan with a coefficient macro inside the core and logic on
+  both of its sides overflowed by the thousand.
+- Global route uses FastRoute in release 2.0; CUGR, which 1.x needs, found
+  651 to 1,579 overflows on the new plans where FastRoute found none.
+- The clock tree is built on a planned trunk (`flow/clock_trunk.tcl`): a
+  root buffer beside the pin, a spine, two hubs and eight branches with the
+  clock gates on them, and the tree builder only below the gates and the
+  free buffers. `flow/clock_balance.tcl` balances the trees against each
+  other. No ECO after routing is needed for the root.
+- 37 groups of spare cells, nine cells each, are placed after stitching
+  (`flow/spares.tcl`), within 200 um of every cell, and listed in
+  `doc/spare_cells.rst`.
+- The flow's last ECO stage routes only the nets of the cells that it
+  changed (`flow/eco_route.tcl`) and reports them and the minutes.
+- The passages through row 2 are hard blockages after global placement,
+  so no cell stands in them.
+- Each power grid has its own feed points; the `[power]` table moved out of
+  the common sign-off file.
+- `scripts/check_floorplan.tcl` takes each release's targets (`RELEASE`),
+  `scripts/check_spares.tcl` and `scripts/check_clock_compact.py` are new.
+- `make signoff` signs off release 2.0 and compares the hashes of releases
+  1.0 to 1.2 with R10's and R11's; `make signoff-1.2` and `make
+  signoff-1.1` sign off the older ones, and `RELEASE=1.2` (or 1.1, 1.0)
+  builds their views.
+
+## Changes from release 1.1 to 1.2
 
 - A coefficient access through the register port is bounded. In releases
   1.0 and 1.1 it waited for as long as fields of two shots followed each
@@ -167,46 +236,79 @@ registers and the throughput are judged by the sign-off command (`clocks`,
 
 | release | commit | run | built by | configuration | sign-off |
 |---|---|---|---|---|---|
+| 2.0 | cfdf5bc | R14 | `make final-2.0 gds-2.0`: the flow from the patched RTL, `build/flow/compact` | `signoff/coconut_dcu_compact.toml` | SIGNOFF FAIL (clock slew at typical); own targets missed, `signoff/pending` |
 | 1.2 | ab5e1fe | R11 | `make eco-1.2` on release 1.1's final database, RTL `make rtl-1.2` | `signoff/coconut_dcu_bound.toml` | SIGNOFF PASS, and with `--release` |
 | 1.1 | c784476 | R10 (rebuilt equal in R11) | `make eco` on release 1.0's final database | `signoff/coconut_dcu_eco.toml` | SIGNOFF PASS in R10, and with `--release` |
 | 1.0 | 981b8be | R9 (rebuilt equal in R10 and R11) | `make gds` | `signoff/coconut_dcu.toml` | SIGNOFF PASS in R9, with `--release`, and again in R10 |
 
-`make signoff` builds the three hand-offs from a clean checkout and signs
-off release 1.2; nothing of them is committed. R11 did not sign off 1.0 and
+`make signoff` builds the four hand-offs from a clean checkout and signs
+off release 2.0; nothing of them is committed. `make signoff-1.2` signs off
+release 1.2 as in R11. R11 did not sign off 1.0 and
 1.1 again, since it rebuilt their databases equal to R10's. `make
 signoff-1.1` signs both off side by side as in R10, and either alone is
 `signoff run signoff/coconut_dcu.toml` (or `signoff/coconut_dcu_eco.toml`)
 followed by `make views feed-points-check own-checks RELEASE=1.0` (or
-`RELEASE=1.1`). `make views` builds release 1.2's views, and `make views
-RELEASE=1.1` or `RELEASE=1.0` the older ones.
+`RELEASE=1.1`). `make views` builds release 2.0's views in `build/views`,
+and `make views RELEASE=1.2`, `RELEASE=1.1` or `RELEASE=1.0` the older ones
+in `build/views-1.2` and so on.
 
-| view | release 1.2 | release 1.1 and 1.0 | command |
+| view | release 2.0 | releases 1.2, 1.1 and 1.0 | command |
 |---|---|---|---|
-| layout | `build/eco-1.2/eco.gds` | `build/eco/eco.gds`, `build/flow/m9/final.gds` | `make eco-1.2`, `make eco`, `make gds` |
-| abstract | `build/views/coconut_dcu.lef` | `build/views-1.1/...`, `build/views-1.0/...` | `make views` |
+| layout | `build/flow/compact/final.gds` | `build/eco-1.2/eco.gds`, `build/eco/eco.gds`, `build/flow/m9/final.gds` | `make gds-2.0`, `make eco-1.2`, `make eco`, `make gds` |
+| abstract | `build/views/coconut_dcu.lef` | `build/views-1.2/...`, `build/views-1.1/...`, `build/views-1.0/...` | `make views` (`RELEASE=1.2` and so on) |
 | timing models | `build/views/coconut_dcu_slow.lib`, `coconut_dcu_fast.lib` | as above | `make views` |
 | clock insertion at the ports | `build/views/clock_latency_slow.txt`, `clock_latency_fast.txt` | as above | `make views` |
 | netlists without and with supplies | `build/views/coconut_dcu.v`, `coconut_dcu_power.v` | as above | `make views` |
 | parasitics | `build/views/coconut_dcu_slow.spef`, `coconut_dcu_fast.spef` | as above | `make views` |
 | constraints by mode | `build/views/coconut_dcu_func.sdc`, `coconut_dcu_scan_shift.sdc` | as above | `make views` |
-| scan chains | `build/eco-1.2/scan_chains.txt` | `build/flow/m9/place.log` | `make eco-1.2`, `make place` |
-| check of the views | `build/checks/views-1.2/` | `build/checks/views-1.1/`, `views-1.0/` | `make views-check` |
-| sign-off report | `build/signoff/coconut_dcu_bound/report.json` | `build/signoff/coconut_dcu_eco/`, `coconut_dcu/` | `make signoff`, `make signoff-1.1` |
+| scan chains | `build/flow/compact/place.log` | `build/eco-1.2/scan_chains.txt`, `build/flow/m9/place.log` | `make place-2.0`, `make eco-1.2`, `make place` |
+| spare cells | `build/checks/own-2.0/spare_cells.rst` (committed as `doc/spare_cells.rst`) | none | `make spare-check` |
+| check of the views | `build/checks/views-2.0/` | `build/checks/views-1.2/` and so on | `make views-check` |
+| sign-off report | `build/signoff/coconut_dcu_compact/report.json` | `build/signoff/coconut_dcu_bound/`, `coconut_dcu_eco/`, `coconut_dcu/` | `make signoff`, `make signoff-1.2`, `make signoff-1.1` |
 
 `doc/integration.rst` is written for the chip integrator: pins, clocks and
 their insertion delay, budgets, resets, scan, supplies and the IR share, SRAM
-settings and the views. `doc/spec.rst` is the specification,
-`doc/eval_stages.rst` the generated stage table and `runs/clones.rst` the
-generated clone list.
+settings and the views, with a section on release 2.0. `doc/spec.rst` is
+the specification, `doc/eval_stages.rst` and `doc/eval_stages_2.0.rst`
+the generated stage tables of releases 1.2 (R11) and 2.0 (R14),
+`runs/clones.rst` and `runs/clones_2.0.rst` the generated clone lists, and
+`doc/spare_cells.rst` the generated spare list of R14.
 
-What was run: R11 as above, `signoff run signoff/coconut_dcu_bound.toml
---release` on its build (SIGNOFF PASS), and CI (`make ci`, below) on a clean
-checkout of the last commit; for releases 1.1 and 1.0, R10 and R9. What was not: no flat timing with a chip, no
+What was run: for release 2.0, R14 as above and a rehearsal of its sign-off
+on R12's final database (`runs/compact_release.rst`); `--release` was not
+run on 2.0, since its sign-off failed. For release 1.2, R11 and
+`signoff run signoff/coconut_dcu_bound.toml --release` on its build
+(SIGNOFF PASS); for releases 1.1 and 1.0, R10 and R9. CI (`make ci`, below)
+ran on a clean checkout of commit f4e64be. What was not: no flat timing with a chip, no
 silicon, and no analysis of the SRAMs' insides (LVS treats them as black
 boxes, and their timing rests on the kit's Liberty models).
 
 ## Known weaknesses
 
+- Release 2.0 is not signed off (R14): clock slew at the typical corner on
+  two pins, the mean `clk` arrival (1.985 ns against 1.9), the port-register
+  spread (0.4085 ns against 0.339) and total power (65.45 mW against 63.79)
+  miss, and `check_floorplan` fails on a tie cell 172.8 um from its SRAM
+  pin. `signoff/pending` lists them with their causes as far as they are
+  known, and `runs/compact_release.rst` the next step for the clock (a hub
+  for the SRAM clocks and late trees moved up to the hubs, tried at the
+  clock tree step only). Two routed attempts were made at the clock targets,
+  not three.
+- Commit f4e64be cuts release 2.0's rows 0.5 um wider than the halo, after
+  R14 found a row 9.98 um from coefficient macro 0. No routed run has used
+  it, so a rebuild from the last commit differs from R14.
+- Release 2.0's `dac_*` pins crowd the lowest 45 um of their edge region,
+  and the port buffer of `dac_data[8]` stands 132 um from its pin (1.x:
+  85 um at most); the views give each port a lumped load from its buffer.
+- The floorplan trials F1 to F5 ran with 1.x's clock tree and CUGR, before
+  the 2.0 flow was complete, and F6's code was removed; their figures
+  compare plans, not releases (`runs/compact_floorplan.rst`).
+- The spare flops' clock pins are on the clk tree, so the 37 spares count
+  in the mean arrival and the clock power; with a tied clock the constraint
+  checks reported them as unclocked registers.
+- `scripts/check_clock_compact.py` repeats the Liberty and latency readers
+  of `scripts/check_coef_bound.py` and `scripts/check_clock_root.py`
+  (`duplicates` lists the pairs); the older two are kept as they were.
 - Both corners' parasitics are one nominal extraction with its capacitance
   scaled by 1.12 (slow) and 0.88 (fast), as the sign-off times them; wire
   resistance is nominal at both, in the flow, the sign-off and the views.
@@ -214,16 +316,19 @@ boxes, and their timing rests on the kit's Liberty models).
   middle band round the second macro row (guides of up to about 4.6 mm for
   687 um of span in run V1). Repair meets their timing, but they cost wire
   and some setup before repair.
-- Capture flops on gated clocks launched about 0.9 ns after the registers they
-  feed in R6; the clock tree balances a gate's input, not its sinks.
-- The flow's own ECO stage, frozen with release 1.0, resizes cells only,
-  and the design is then routed again from scratch even when nothing
-  changed (R9's ECO resized no cell, and the route took 20 minutes). The
-  release 1.1 ECO (`eco/clock_root.tcl`) routes only its two nets,
-  incrementally; the flow does not use that recipe yet.
+- In releases 1.0 to 1.2, capture flops on gated clocks launched about
+  0.9 ns after the registers they feed in R6; the clock tree balances a
+  gate's input, not its sinks. Release 2.0 hangs the gates on its trunk and
+  balances every tree against the mean (`flow/clock_balance.tcl`).
+- In releases 1.0 to 1.2 the flow's own ECO stage resizes cells only, and
+  the design is then routed again from scratch even when nothing changed
+  (R9's ECO resized no cell, and the route took 20 minutes). Release 2.0's
+  flow routes only the nets that the ECO touched (`ECO_ROUTE=incremental`);
+  1.x keeps the full route, so that it rebuilds byte for byte.
 - The clock repair after the tree in release 1.0's flow left the `clk` pin
   driving the seven root cells. Release 1.1 mends this by the ECO, not in
-  the flow, so a new run of the flow needs the ECO again.
+  the flow. Release 2.0's flow buffers the root itself.
+- Releases 1.0 to 1.2 have no spare cells; release 2.0 has 37 groups.
 - In release 1.1 the root net's far loads see a 0.54 ns edge at the slow
   corner (0.10 ns beside the pin), since one buffer drives 2.2 mm of wire.
   The subtrees near the pin gained most from the new buffer, and the port
@@ -287,17 +392,20 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on release
 1.0's configuration (the frozen RTL and its bench) and on release 1.2's
 (the patched RTL in `build/rtl-1.2` and its bench), the mutants of the
 patched lines (`tb/run_patch_mutants.sh`), the flow through placement with
-its checks, `signoff run --early` on the placed database, the floorplan and
-scan check and the macro-input reset query. `make eco` builds release 1.1
-from release 1.0's final database, and `make eco-1.2` release 1.2 from
-1.1's, each building what it starts from if it is absent. `make signoff`
-rebuilds all three to GDS, compares the hashes of 1.0's and 1.1's databases
-with R10's (`runs/r10_hashes.txt`), builds release 1.2's views, runs its
-sign-off on `SIGNOFF_JOBS` cores (14 unless set), then the own checks on
-release 1.2 and the ECO's targets (`scripts/check_coef_bound.py`). `make
-signoff SIGNOFF_ARGS=--record` renews release 1.2's rows of
-`runs/signoff.csv`, and `RUN=R11` names the run in the generated stage
-table and clone list. On eight threads R11 took 71 minutes. Start it with `HOME` set (an empty value
+its checks for release 1.0 and for release 2.0 (`make place-2.0`), with
+`signoff run --early` on each placed database, the floorplan and scan
+check of each release and the macro-input reset query. `make eco` builds
+release 1.1 from release 1.0's final database, and `make eco-1.2` release
+1.2 from 1.1's, each building what it starts from if it is absent. `make
+final-2.0` and `make gds-2.0` build release 2.0 in `build/flow/compact`.
+`make signoff` builds release 2.0 at 6 threads beside the rebuild of
+releases 1.0 to 1.2 at `THREADS`, compares the hashes of the 1.x databases
+with R10's and R11's, builds release 2.0's views, runs its sign-off on
+`SIGNOFF_JOBS` cores (14 unless set), then the own checks on release 2.0
+and its targets (`scripts/check_clock_compact.py`). `make signoff
+SIGNOFF_ARGS=--record` renews release 2.0's rows of `runs/signoff.csv`, and
+`RUN=R14` names the run in the generated tables. R14 took 80 minutes
+with `THREADS=8`. Start it with `HOME` set (an empty value
 serves): the kit's magic, which the sign-off's LVS runs, crashes when
 `HOME` is unset (runs R7 and R8).
 
