@@ -700,21 +700,23 @@ clock gate or free buffer ``sg13g2_slgcp_1``,   1       0.30 ns
 tree below it, <= 8 sinks builder's buffers     <= 8    0.45 ns
 ========================= ===================== ======= =========
 
-The sum, 1.9 ns, is the target for the mean arrival. The root buffer
+The sum, 1.9 ns, is the target for the mean arrival. Run R14 measured
+1.985 ns at the sign-off, with the buffer distance that the builder needs
+for the fanout of each tree's root (Runs, release 2.0 runs). The root buffer
 stands beside the pin, so that the pin sees its input and some 20 um of
 wire, well under the 0.030 pF allowed. The pin is at the south-east corner
 and most sinks are over 1 mm away, so the spine splits the root wire before
 the hubs. A hub drives the branches of its half of the die and the macro
-clock buffers there; the SRAM clocks thus stay three stages from the pin,
-well ahead of the registers, as in 1.x. Each branch drives at most six
+clock buffers there; each SRAM clock thus passes four buffers from the
+pin, well ahead of the registers, as in 1.x. Each branch drives at most six
 loads, chosen by a k-means split of the clock gates and of six groups of
 free registers, each group behind an ``sg13g2_buf_8`` at its centroid.
 
 The clock gates hang on the branches directly, so that a gated register
 sees as many stages as a free one: gate and tree against free buffer and
 tree. The tree builder then builds only the nets below the gates and free
-buffers (``-clk_nets``), so it neither buffers the trunk again nor balances
-one net against another. That balance is the project's own step,
+buffers, and cfg_clk's tree from its pin (``-clk_nets``), so it neither
+buffers the trunk again nor balances one net against another. That balance is the project's own step,
 ``flow/clock_balance.tcl``, after the tree and its legalization: every tree
 whose registers arrive on average more than 0.10 ns before the mean gets
 one ``sg13g2_buf_4`` in front of its gate or free buffer, and the step
