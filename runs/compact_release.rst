@@ -123,8 +123,15 @@ What failed, and its cause as far as it was read:
   17.73 to 19.25 mW and sequential from 15.92 to 16.31 mW, with 11% more
   wire and 3% more cell area on the smaller outline; clock power fell by
   0.25 mW. No power recovery has been tried.
-- The clock slew at typical on two pins, and the tie cell 172.8 um from its
-  macro pin, have not been analysed yet.
+- The clock slew at typical: the leaf buffer ``clock_split_5114822``, which
+  the flow's split of leaves across a macro placed in the front channel at
+  (644, 300) um, drives sinks above row 2 at (842, 474) um and a dummy load
+  of the tree builder at (480, 667) um beyond coefficient macro 0, so its
+  net goes round the stack. The split step of 1.x does not yet know the
+  stack.
+- The tie cell of coefficient macro 0's ``A_BIST_DIN[41]`` stands at
+  (549, 748) um in the set loader's channel, 151 um above the macro's pin
+  edge; how legalization took it there has not been traced.
 - The keep-out miss came from the row cut: the macros stand where their
   pins meet the tracks, off the site grid. Commit f4e64be cuts the rows
   0.5 um wider; the floorplan step then gives 10.46 um or more from every
