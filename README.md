@@ -279,7 +279,8 @@ on R12's final database (`runs/compact_release.rst`); `--release` was not
 run on 2.0, since its sign-off failed. For release 1.2, R11 and
 `signoff run signoff/coconut_dcu_bound.toml --release` on its build
 (SIGNOFF PASS); for releases 1.1 and 1.0, R10 and R9. CI (`make ci`, below)
-ran on a clean checkout of commit f4e64be. What was not: no flat timing with a chip, no
+ran on a clean checkout of commit f4e64be with an empty `HOME`: exit 0 in
+22 minutes, with both floorplan checks passing (release 2.0: 50 items). What was not: no flat timing with a chip, no
 silicon, and no analysis of the SRAMs' insides (LVS treats them as black
 boxes, and their timing rests on the kit's Liberty models).
 
