@@ -95,7 +95,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/cts.tcl flow/pin_cells.tcl flow/kit.tcl flow/reports.tcl $(SDC_FILES) \
-	  $(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl flow/clock_balance.tcl),$(CLOCK_TRUNK))
+	  $(if $(filter 1,$(CLOCK_TRUNK)),flow/clock_trunk.tcl flow/clock_subtrees.tcl flow/clock_balance.tcl),$(CLOCK_TRUNK))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 \

@@ -43,6 +43,40 @@ proc tree_arrivals {} {
   return [list [dict get $means slow] $trees]
 }
 
+# PROMOTION OF LATE TREES
+# A tree later than the window behind the mean moves from its branch to the
+# branch's hub while the hub drives fewer than eight loads, the latest first,
+# which takes one stage off it.
+set promoted 0
+lassign [tree_arrivals] mean trees
+set late {}
+dict for {name times} $trees {
+  set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$average > $mean} {
+    lappend late [list $average $name]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $late] {
+  set top [$block findInst [lindex $entry 1]]
+  set input [$top findITerm [expr {[$top findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clk_branch_* [$driver getName]]} {
+    continue
+  }
+  set hub_net [[$driver findITerm A] getNet]
+  if {[llength [$hub_net getITerms]] > 8} {
+    continue
+  }
+  $input disconnect
+  $input connect $hub_net
+  incr promoted
+}
+
 set balance_buffers 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [tree_arrivals] mean trees
@@ -67,5 +101,5 @@ for {set round 0} {$round < 4} {incr round} {
 }
 lassign [tree_arrivals] mean trees
 set spread [lmap {name times} $trees {expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}}]
-summary [format "clock balance: %d buffers, mean arrival %.3f ns, trees from %+.3f to %+.3f ns of it (placement estimate)" \
-  $balance_buffers [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$spread] * 1e9}] [expr {[tcl::mathfunc::max {*}$spread] * 1e9}]]
+summary [format "clock balance: %d trees promoted, %d buffers, mean arrival %.3f ns, trees from %+.3f to %+.3f ns of it (placement estimate)" \
+  $promoted $balance_buffers [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$spread] * 1e9}] [expr {[tcl::mathfunc::max {*}$spread] * 1e9}]]

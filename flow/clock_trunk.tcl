@@ -7,6 +7,7 @@ set clock_net [$clock_port getNet]
 set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+source [file join [file dirname [info script]] clock_subtrees.tcl]
 
 # A net never takes its driver's name: SPEF then reads the net's inner
 # nodes (name:index) as pins of the cell, and drops them.
@@ -20,6 +21,32 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   return $net
+}
+
+# CLOCK GATES AMONG THEIR REGISTERS
+# Placement can leave a gate on the far side of a macro from most of its
+# registers (run R14: set_loader.shadow[2] in the front channel, 62 of its
+# 108 registers above coefficient macro 0). Each gate moves to the register
+# with the least route distance to the others, and its enable wire grows
+# instead.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend registers [list $x $y]
+    }
+  }
+  lassign [$inst getLocation] gx gy
+  lassign [medoid $registers] x y
+  if {[route_distance $gx $gy $x $y] > 50 * $dbu} {
+    $inst setLocation $x $y
+    incr moved_gates
+  }
 }
 
 # SINKS
@@ -122,9 +149,9 @@ lassign [cluster $free [grid_seeds $core {*}$free_groups]] free_centres free_mem
 
 # ROOT, HUBS AND BRANCHES
 # One sg13g2_buf_16 beside the clk pin drives the spine, the spine a hub
-# for each half of the die, and a hub the branches of its half and the
-# macro clock buffers there. Each branch drives at most six gates and free
-# buffers, grouped by k-means with that capacity.
+# for each half of the die and the macro hub, and a hub the branches of its
+# half. Each branch drives at most six gates and free buffers, grouped by
+# k-means with that capacity.
 set branch_loads $gates
 set index 0
 foreach centre $free_centres {
@@ -147,6 +174,9 @@ set half [expr {[$core xMin] + [$core dx] / 2}]
 set cx [expr {[tcl::mathop::+ {*}[lmap centre $branch_centres {lindex $centre 0}]] / [llength $branch_centres]}]
 set cy [expr {[tcl::mathop::+ {*}[lmap centre $branch_centres {lindex $centre 1}]] / [llength $branch_centres]}]
 set spine_net [clock_buffer clk_spine $buffer_16 [expr {$root_x + 0.6 * ($cx - $root_x)}] [expr {$root_y + 0.6 * ($cy - $root_y)}] $root_net]
+# The macro clock buffers hang on a hub of their own beside the spine, so
+# that the hubs keep room for late trees (flow/clock_balance.tcl).
+set macro_hub_net [clock_buffer clk_macro_hub $buffer_16 [expr {$root_x + 0.6 * ($cx - $root_x)}] [expr {$root_y + 0.6 * ($cy - $root_y)}] $spine_net]
 set hub_nets {}
 foreach side {west east} {
   set xs {}
@@ -187,25 +217,78 @@ foreach centre $branch_centres members $branch_members {
 }
 
 # TREES BELOW THE GATES AND FREE BUFFERS
-# The builder buffers each free net and each gated clock net on its own;
-# without the list it would buffer the trunk again.
+# Each free net, gated clock net and cfg_clk gets leaves of at most eight
+# sinks and levels of at most eight buffers above them. The tree builder's
+# H-trees took 63 buffers in six levels for a gated net of 126 registers
+# (run R14), 1,111 sg13g2_buf_16 in all, which drew 16.5 mW at the typical
+# corner.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-# cfg_clk is listed too, or it keeps no tree at all (run R12: 133 registers
-# on the pin). Without a buffer distance the builder gave the root buffer
-# of each tree 16 loads (R12), over the kit's fanout limit of 8.
-set tree_nets [join [lmap net [concat $free_nets $gated_nets [list [[$block findBTerm cfg_clk] getNet]]] {$net getName}]]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
+set subtree_fanout 8
+set subtree_buffers 0
+foreach net [concat $free_nets $gated_nets [list [[$block findBTerm cfg_clk] getNet]]] {
+  set driver ""
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend nodes [list $x $y $iterm]
+    }
+  }
+  if {![llength $nodes]} {
+    continue
+  }
+
+  # Leaves, then levels of at most eight buffers
+  set level 0
+  while {[llength $nodes] > ($level == 0 ? 1 : $subtree_fanout)} {
+    set count [expr {$level == 0 ? ([llength $nodes] + $subtree_fanout - 2) / ($subtree_fanout - 1) : ([llength $nodes] + $subtree_fanout - 1) / $subtree_fanout}]
+    set next {}
+    foreach cluster [subtree_clusters $nodes $count $subtree_fanout [expr {$level == 0 ? 80 * $dbu : 0}]] {
+      lassign $cluster x y members
+      set reach [subtree_reach $x $y $members]
+      if {$level == 0} {
+        set master [expr {$reach <= 60 * $dbu ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      } else {
+        set master [expr {$reach <= 150 * $dbu ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+      }
+      set input [subtree_buffer clkbuf_tree_$subtree_buffers $master $x $y [lmap member $members {lindex $member 2}]]
+      lappend next [list $x $y $input]
+      incr subtree_buffers
+    }
+    set nodes $next
+    incr level
+  }
+
+  # Root: the free buffer itself, or a buffer beside the gate or the port
+  set loads [lmap node $nodes {lindex $node 2}]
+  if {$driver ne "" && [string match clk_free_* [[$driver getInst] getName]]} {
+    [$driver getInst] swapMaster $buffer_16
+  } elseif {[llength $nodes] > 1} {
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] - x y
+    } else {
+      set pin_box [[lindex [$net getBTerms] 0] getBBox]
+      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    }
+    set loads [list [subtree_buffer clkbuf_tree_$subtree_buffers sg13g2_buf_16 $x $y $loads]]
+    incr subtree_buffers
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
 set_propagated_clock [all_clocks]
-summary "clock trunk: root, spine, 2 hubs, $branch_count branches, [llength $gates] gates on them, [llength $free_nets] free groups, [llength $gated_nets] gated nets"
+summary "clock trunk: root, spine, 2 hubs, $branch_count branches, [llength $gates] gates on them ($moved_gates moved), [llength $free_nets] free groups, [llength $gated_nets] gated nets, $subtree_buffers tree buffers"
 
 proc macro_clock_source {x} {
-  return [dict get $::hub_nets [expr {$x < $::half ? "west" : "east"}]]
+  return $::macro_hub_net
 }

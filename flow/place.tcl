@@ -144,6 +144,32 @@ optimize_mirroring
 global_connect
 summary "port buffers: farthest from its pin [farthest_port_buffer]"
 
+# TIE CELLS AT THE MACRO PINS
+# Each later legalization pushed cells aside by the pin edges, and in run
+# R14 the tie cell of A_BIST_DIN[41] on coefficient macro 0 drifted from
+# 41 um to 151 um above the edge. Tie cells that drive a macro pin stay
+# where this placement leaves them.
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+  set held_ties 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    set net [[$inst findITerm [expr {[$inst findITerm L_LO] ne "NULL" ? "L_LO" : "L_HI"}]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        incr held_ties
+        break
+      }
+    }
+  }
+  summary "tie cells held at macro pins: $held_ties"
+}
+
 # CHECKS
 # The flow stops here on an unconstrained endpoint, an illegal macro or an
 # unconnected supply pin.
