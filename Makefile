@@ -147,7 +147,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	ROUTE_IN=postroute.odb ROUTE_OUT=routed_final.odb $(FLOW_ENV) $(OPENROAD) flow/final_route.tcl \
 	  > $(BUILD_DIR)/final_route.log 2>&1 || { tail -30 $(BUILD_DIR)/final_route.log; exit 1; }
 	@grep "Number of violations" $(BUILD_DIR)/final_route.log | tail -1
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
+	ECO_ROUTE=$(ECO_ROUTE) $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }
 	@cat $(BUILD_DIR)/eco.summary.txt
 	ROUTE_IN=eco.odb ROUTE_OUT=final.odb ROUTE_DEF=final.def $(FLOW_ENV) $(OPENROAD) $(ECO_ROUTE_SCRIPT) \
