@@ -605,5 +605,5 @@ compact-check:
 # integration notes.
 spare-check:
 	@mkdir -p build/checks/own-2.0
-	SPARE_ODB=$(RELEASE_DB_2.0) SPARE_LIST=build/checks/own-2.0/spare_cells.rst \
+	SPARE_ODB=$(RELEASE_DB_2.0) SPARE_LIST=build/checks/own-2.0/spare_cells.rst RUN=$(RUN) \
 	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/check_spares.tcl

@@ -229,9 +229,11 @@ covers it.
        repair, the ``clk`` pin drives the root net (0.471 pF in 1.0).
      - serious
      - The trunk's root buffer, spine, hubs and branches are placed by
-       ``flow/clock_trunk.tcl`` and only the nets below them are handed to
-       the tree builder; ``flow/clock_balance.tcl`` then brings every gated
-       and free tree to within 0.1 ns of the mean arrival.
+       ``flow/clock_trunk.tcl``, and the trees below the gates and free
+       buffers by ``flow/clock_subtrees.tcl``, so the tree builder is not
+       run on release 2.0; ``flow/clock_balance.tcl`` then moves late trees
+       up to the hubs and brings every gated and free tree to within 0.1 ns
+       of the mean arrival.
      - ``scripts/check_clock_compact.py`` (pin capacitance, mean arrival,
        port-register spread); the sign-off's ``clocks``
    * - D-4
@@ -302,3 +304,16 @@ covers it.
      - moderate
      - Release 2.0's passages become hard blockages after global placement.
      - ``check_floorplan`` passage items with ``RELEASE=2.0``
+   * - D-12
+     - A tree that the flow builds itself can break what the tree builder
+       kept: a level over the fanout limit of eight, a leaf whose sinks lie
+       on both sides of a macro, or a sink left off the tree. In R14 a leaf
+       split across the stack drove its sinks round it with 189 ps of
+       clock slew at typical.
+     - serious
+     - ``flow/clock_subtrees.tcl`` groups at most eight loads to a buffer,
+       keeps each leaf within 80 um of its sinks and measures distance
+       round the macros.
+     - The sign-off's ``electrical`` (fanout) and ``clocks`` (slew at
+       every clock pin, a built tree); ``tree setup`` and ``clock balance``
+       lines of the clock tree stage

@@ -2,8 +2,8 @@ Coconut-DCU integration notes
 =============================
 
 Coconut-DCU (``coconut_dcu``) is a flat hard macro on IHP SG13G2, handed to
-the chip as release 1.2, with release 2.0 on a smaller outline built but
-not yet signed off (Release 2.0). Shot records enter on the west edge and corrected
+the chip as release 1.2 or, on a smaller outline, as release 2.0 (Release
+2.0). Shot records enter on the west edge and corrected
 shots leave on the east edge. The register port and its clock sit on the
 north edge, and the compute clock, the compute reset and the test ports on
 the south edge. The block contains seven SRAM macros. It routes signals on
@@ -31,18 +31,16 @@ Release 2.0 has release 1.2's function on a smaller outline, laid out anew
 by the flow (specification, Release 2.0). Its ports, their edges, clocks,
 budgets, resets, scan ports and SRAM settings are those of release 1.2, as
 described in the sections below. What differs is given here, with the
-figures of run R14 (``make signoff`` from a clean checkout of commit
-cfdf5bc). R14 did not sign release 2.0 off: the sign-off failed on the
-clock slew of two pins at the typical corner, and the mean clk arrival,
-the port-register spread and the total power miss their targets (Runs,
-release 2.0 runs). Release 1.2 stays the release to integrate
-until 2.0 passes.
+figures of run R16 (``make signoff`` from a clean checkout of commit
+724aac2), in which the sign-off printed SIGNOFF PASS, every own check
+passed and the release run of its configuration passed too (Runs, release
+2.0 runs). Release 2.0 is signed off.
 
 Outline and pins of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The LEF is 1627.29 x 1084.86 um, 1.5:1 and wide east to west, with its
-origin at the south-west corner. The pins, read from R14's LEF:
+origin at the south-west corner. The pins, read from R16's LEF:
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +63,7 @@ origin at the south-west corner. The pins, read from R14's LEF:
      - Metal3
      - 1
      - out
-     - y = 239.4
+     - y = 245.3
    * - ``dac_valid``, ``dac_data``
      - east
      - Metal3
@@ -77,25 +75,25 @@ origin at the south-west corner. The pins, read from R14's LEF:
      - Metal2
      - 46
      - in
-     - x = 1069.4 to 1553.3
+     - x = 1069.4 to 1558.6
    * - ``reg_ack``, ``reg_rdata``
      - north
      - Metal2
      - 33
      - out
-     - x = 1072.3 to 1591.7
+     - x = 1074.7 to 1591.7
    * - ``cfg_clk``, ``cfg_rst_n``
      - north
      - Metal2
      - 2
      - in
-     - x = 1586.9, 1571.0
+     - x = 1586.9, 1582.6
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - Metal2
      - 4
      - in
-     - x = 1457.3, 1565.8, 1570.1, 1456.8
+     - x = 1456.8, 1572.5, 1575.4, 1457.3
    * - ``scan_in``
      - south
      - Metal2
@@ -122,18 +120,19 @@ Clock insertion of release 2.0
 clock     corner   latency file   sign-off       release 1.2
                                                  (file, sign-off)
 ========= ======== ============== ============== ================
-clk       slow     1.922          1.985          2.300, 2.362
-clk       fast     0.883          0.905          1.098, 1.119
-cfg_clk   slow     0.486          0.606          0.406, 0.533
-cfg_clk   fast     0.225          0.261          0.188, 0.228
+clk       slow     1.703          1.772          2.300, 2.362
+clk       fast     0.778          0.801          1.098, 1.119
+cfg_clk   slow     0.456          0.521          0.406, 0.533
+cfg_clk   fast     0.197          0.220          0.188, 0.228
 ========= ======== ============== ============== ================
 
 The chip's tree brings each clock to our pin earlier by the latency file's
 figure, as for 1.x. The ``clk`` pin drives one ``sg13g2_buf_16`` beside it,
-built by the flow's clock tree step, and presents 0.0229 pF at the slow
-corner and 0.0239 pF at the fast corner. The port registers lie within
-0.4085 ns of the mean arrival of clk at the slow corner (sign-off,
-port skew).
+built by the flow's clock tree step, and presents 0.0263 pF at the slow
+corner and 0.0266 pF at the fast corner. The port registers lie within
+0.222 ns of the mean arrival of clk at the slow corner (sign-off, port
+skew). The SRAM clocks arrive 0.44 to 0.99 ns before the registers'
+mean at the slow corner (R16), as in 1.x.
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,11 +141,11 @@ The block carries 37 groups of spare cells, 333 cells in
 all: in each group a scan flop ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_mux2_1`` and
 ``sg13g2_a21oi_1``, with two ``sg13g2_tielo`` that hold every input low.
-Every output is open, and every placed cell lies within 172.0 um, in x
+Every output is open, and every placed cell lies within 177.1 um, in x
 plus y, of a group. The spare flop's clock pin is on the clk tree and its
 reset is held low, so it sits in reset; the flop is on no scan chain. An
 ECO that uses a spare gate must first clear its ``dont_touch``. The list
-below is generated by ``scripts/check_spares.tcl`` from R14's final
+below is generated by ``scripts/check_spares.tcl`` from R16's final
 database (``make spare-check``).
 
 .. include:: spare_cells.rst

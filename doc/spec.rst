@@ -598,8 +598,9 @@ planned trunk, the design carries spare cells, and the last ECO stage routes
 only the nets that it touched. Limits, modes, clocks and port budgets are
 release 1.2's, and every pin stays on its edge. The settings live under
 variables and in files of their own (``flow/macro_plan_2.0.tcl``,
-``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/spares.tcl``,
-``flow/eco_route.tcl``), so that releases 1.0 to 1.2 still build byte for
+``flow/clock_trunk.tcl``, ``flow/clock_subtrees.tcl``,
+``flow/clock_balance.tcl``, ``flow/spares.tcl``, ``flow/eco_route.tcl``),
+so that releases 1.0 to 1.2 still build byte for
 byte.
 
 Outline
@@ -688,41 +689,60 @@ at the slow corner, with the placement estimate of the flow's wire model,
 before any sign-off figure. Every cell obeys the kit's fanout limit of
 eight.
 
-========================= ===================== ======= =========
-stage                     cell                  fanout  budget
-========================= ===================== ======= =========
-pin and root buffer       ``sg13g2_buf_16``     1       0.20 ns
-spine, 60% of the way     ``sg13g2_buf_16``     2       0.25 ns
-hub, one for each half    ``sg13g2_buf_16``     <= 8    0.40 ns
-branch                    ``sg13g2_buf_16``     <= 6    0.30 ns
-clock gate or free buffer ``sg13g2_slgcp_1``,   1       0.30 ns
-                          ``sg13g2_buf_8``
-tree below it, <= 8 sinks builder's buffers     <= 8    0.45 ns
-========================= ===================== ======= =========
+=============================== ===================== ======= =========
+stage                           cell                  fanout  budget
+=============================== ===================== ======= =========
+pin and root buffer             ``sg13g2_buf_16``     1       0.20 ns
+spine, 60% of the way           ``sg13g2_buf_16``     3       0.25 ns
+hub, one for each half          ``sg13g2_buf_16``     <= 8    0.40 ns
+branch, skipped by late trees   ``sg13g2_buf_16``     <= 6    0.30 ns
+clock gate or free buffer       ``sg13g2_slgcp_1``,   1, <= 8 0.25 ns
+                                ``sg13g2_buf_16``
+root beside the gate            ``sg13g2_buf_16``     <= 8    0.20 ns
+leaves of <= 8 sinks            ``sg13g2_buf_4``,     <= 8    0.20 ns
+                                ``sg13g2_buf_8``
+=============================== ===================== ======= =========
 
-The sum, 1.9 ns, is the target for the mean arrival. Run R14 measured
-1.985 ns at the sign-off, with the buffer distance that the builder needs
-for the fanout of each tree's root (Runs, release 2.0 runs). The root buffer
-stands beside the pin, so that the pin sees its input and some 20 um of
-wire, well under the 0.030 pF allowed. The pin is at the south-east corner
-and most sinks are over 1 mm away, so the spine splits the root wire before
-the hubs. A hub drives the branches of its half of the die and the macro
-clock buffers there; each SRAM clock thus passes four buffers from the
-pin, well ahead of the registers, as in 1.x. Each branch drives at most six
-loads, chosen by a k-means split of the clock gates and of six groups of
-free registers, each group behind an ``sg13g2_buf_8`` at its centroid.
+The sum, 1.80 ns, leaves 0.1 ns below the 1.9 ns target for the mean
+arrival. A tree of more than 56 registers has a level of at most eight
+buffers between its root and its leaves (0.25 ns), and the balance step
+below moves such late trees from their branch to the hub, which saves the
+branch's 0.30 ns. Run R16 measured 1.772 ns at the sign-off (Runs, release
+2.0 runs). The root buffer stands beside the pin, so
+that the pin sees its input and some 20 um of wire, well under the
+0.030 pF allowed. The pin is at the south-east corner and most sinks are
+over 1 mm away, so the spine splits the root wire before the hubs. The
+spine drives the two hubs and a macro hub beside it, which drives the
+seven macro clock buffers; each SRAM clock thus passes four buffers from
+the pin, 0.44 to 0.99 ns ahead of the registers in R16. Each branch drives at
+most six loads, chosen by a k-means split of the clock gates and of six
+groups of free registers, each group behind a buffer at its centroid.
 
 The clock gates hang on the branches directly, so that a gated register
-sees as many stages as a free one: gate and tree against free buffer and
-tree. The tree builder then builds only the nets below the gates and free
-buffers, and cfg_clk's tree from its pin (``-clk_nets``), so it neither
-buffers the trunk again nor balances one net against another. That balance is the project's own step,
-``flow/clock_balance.tcl``, after the tree and its legalization: every tree
-whose registers arrive on average more than 0.10 ns before the mean gets
-one ``sg13g2_buf_4`` in front of its gate or free buffer, and the step
-repeats up to four times. The port registers are behind the gates of the
-shot input, the result and the output stages, so the balance holds them
-near the mean as well.
+sees as many stages as a free one: gate and the root beside it against the
+free buffer, which is the root of its group. Before the trunk is planned,
+each gate moves to the register with the least route distance to the
+others, since placement left some gates on the far side of a macro from
+most of their registers. The trees below the gates, the free buffers and
+the cfg_clk pin are the flow's own (``flow/clock_subtrees.tcl``): sinks in
+groups of at most eight by capacity-limited k-means, each leaf within
+80 um of its sinks, and levels of at most eight buffers above them. The
+distance between two points goes round a macro that stands across every
+monotone path between them, so that no leaf or level is split across the
+stack of queue macro 2 and coefficient macro 0. The tree builder's
+H-trees, which release 1.x and run R14 used, put up to six buffers
+between a gate and its registers and 1,111 ``sg13g2_buf_16`` into the
+design.
+
+The balance of the trees is the project's own step,
+``flow/clock_balance.tcl``, after the trees and their legalization. Every
+tree whose registers arrive on average later than the mean moves, the
+latest first, from its branch to the branch's hub while the hub drives
+fewer than eight loads. Then every tree whose registers arrive on average
+more than 0.10 ns before the mean gets one ``sg13g2_buf_4`` in front of its
+gate or free buffer, and that step repeats up to four times. The port
+registers are behind the gates of the shot input, the result and the
+output stages, so the balance holds them near the mean as well.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
-Release 2.0 runs (R12, R13)
-===========================
+Release 2.0 runs (R12 to R16)
+=============================
 
 R12: the first run of the release 2.0 flow
 ------------------------------------------
@@ -136,3 +136,159 @@ What failed, and its cause as far as it was read:
   pins meet the tracks, off the site grid. Commit f4e64be cuts the rows
   0.5 um wider; the floorplan step then gives 10.46 um or more from every
   macro, and no routed run has used it yet.
+
+R15: the flow's own clock trees
+-------------------------------
+
+The third attempt at the clock targets started from R14's paths. The
+latest tree, ``set_loader.shadow[2]``, had its gate in the front channel
+at (440, 306) um and 62 of its 108 registers above coefficient macro 0;
+its H-tree went round the stack twice, and its registers spread from
+1.904 to 2.743 ns. The builder's H-trees held 1,111 ``sg13g2_buf_16``,
+up to six between a gate and its registers, and they drew 16.5 mW of the
+18.9 mW of clock power. Commit bef8f3c made three changes and kept the
+trunk:
+
+- The trees below the gates, the free buffers and cfg_clk are the flow's
+  own (``flow/clock_subtrees.tcl``): leaves of at most eight sinks within
+  80 um, levels of at most eight buffers, clustered by a distance that
+  goes round the macros. On R14's placement they took 883 buffers, 709 of
+  them ``sg13g2_buf_4``.
+- Each clock gate moves to the register with the least route distance to
+  the others before the trunk is planned (35 of 38 moved).
+- The macro clock buffers hang on a hub of their own beside the spine, and
+  the balance step first moves every tree later than the mean from its
+  branch to the hub while the hub has room (8 trees).
+
+Tried on R14's placement at the clock tree step, one change at a time
+(experiments C2 to C7, outside the repository; placement estimates):
+
+========================================================= ========= ================
+experiment                                                mean      trees from mean
+========================================================= ========= ================
+R14's flow                                                1.888 ns  -0.098, +0.299
+C2: own trees                                             1.790 ns  -0.117, +0.239
+C3: C2 with the root driving the hubs, no spine           1.881 ns  -0.119, +0.240
+C4: C2 with the gate moves and the 80 um leaf reach       1.861 ns  -0.107, +0.138
+C5: C4 with the deep trees planned onto four hubs         2.002 ns  -0.106, +0.187
+C6: C4 with the macro hub, trees past the window promoted 1.806 ns  -0.100, +0.092
+C7: C6 promoting every tree past the mean (bef8f3c)       1.787 ns  -0.100, +0.112
+========================================================= ========= ================
+
+C3 and C5 were dropped: the root's 1.8 mm of wire to both hubs, and the
+spine's and hubs' wires to four hubs, cost more than the buffers saved.
+C7's port registers lay within 0.129 ns of the mean, and its worst
+register clock-pin slew was 0.107 ns at the slow corner against 0.270 ns.
+
+R15 is ``HOME=/root make signoff THREADS=8 SIGNOFF_ARGS=--record RUN=R15``
+on a clean clone of bef8f3c, 80 minutes. The hashes of R10 and R11 passed,
+global route had no overflow and detailed route no violation. The sign-off
+printed ``SIGNOFF FAIL coconut_dcu_compact (not signed off): 27 passed;
+failed: slack, clocks``. The clocks failure was only the pending row of
+R14's slew, which no longer failed (worst clock-pin slew 72.5 ps at
+typical). Every clock and power target of ``check_clock_compact`` passed:
+
+======================================= ============ ============
+figure (sign-off)                       R14          R15
+======================================= ============ ============
+mean ``clk`` arrival, slow              1.985 ns     1.773 ns
+port-register spread, slow              0.4085 ns    0.221 ns
+worst clock-pin slew, typical           189.4 ps     72.5 ps
+clock network power                     18.86 mW     7.84 mW
+total power, workload window            65.45 mW     54.33 mW
+cell area                               603,772 um2  564,817 um2
+setup slack, slow                       +0.076 ns    -0.066 ns
+hold slack, fast                        +0.037 ns    +0.013 ns
+======================================= ============ ============
+
+``check_floorplan`` passed all 50 items, with 1,238 tie cells held at
+the macro pins, and so did every other own check. Setup missed by
+0.066 ns on one path::
+
+    fail setup/func/slow_1p08V_125C: -0.065842 ns (at least 0), evaluator.nine.u_level1_c.level[4].row[0][56]$_DFF_P_/Q to evaluator.nine.c[16]$_DFF_P_/D; 1 of 7372 endpoints miss, by 0.06584 ns in all
+
+Its launch clock came 0.17 ns after its capture clock, and its last
+1.23 ns were five ``sg13g2_buf_2`` on one long wire into ``c[16]``. The
+ECO stage had taken the path from -0.169 to -0.086 ns, but it upsizes only
+stages over 0.25 ns, and most of those buffers took 0.20 to 0.28 ns.
+Commit 724aac2 adds a second pass when the ECO is routed incrementally:
+paths below 0.1 ns, stages over 0.15 ns, up to eight rounds. On R15's
+routed database it resized 43 cells in place of 26, and after the
+incremental route (301 nets, 14.2 min at 4 threads, no violation) the
+flow's final timing read +0.054 ns of setup and +0.054 ns of hold, where
+R15's own final database reads -0.066 ns, the sign-off's figure.
+
+R16: make signoff from a clean checkout of 724aac2
+--------------------------------------------------
+
+R16 is ``HOME=/root make signoff THREADS=8 SIGNOFF_ARGS=--record RUN=R16``
+on a clean clone of commit 724aac2, with an empty build folder, 81 minutes
+in all. Up to the ECO it repeated R15 exactly, as a fixed thread count
+should: the same clock tree summary (896 tree buffers, 8 trees promoted,
+28 balance buffers, 1.778 ns of placement estimate) and the same routed
+database. Then::
+
+    eco: cells resized for setup: 43, swaps undone: 9
+    resized setup WNS 0.173 ns  TNS 0.000 ns (func, slow)
+    eco route: 301 nets rerouted (list in eco_rerouted.txt), 38 cells resized, 136 moved, detailed route 9.3 min, violations 0
+
+- ``PASS r10-hashes`` and ``PASS r11-hashes``: releases 1.0 to 1.2 rebuilt
+  as recorded.
+- ``SIGNOFF PASS coconut_dcu_compact: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record``, with ``signoff/pending`` empty. DRC
+  took 1,331 s.
+- Every own check passed, among them ``check_floorplan`` (50 items),
+  ``check_spares`` (farthest cell 177.1 um from a group) and
+  ``check_clock_compact`` (12 of 12 targets).
+
+``signoff run signoff/coconut_dcu_compact.toml --release`` then ran on the
+same build: ``SIGNOFF PASS coconut_dcu_compact: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, with ``record`` passing its 26 items,
+in 9 minutes (DRC 540 s).
+
+The comparison, release 1.2 from R11 and release 2.0 from R16, sign-off
+figures unless noted:
+
+================================ ========================= =========================
+figure                           release 1.2 (R11)         release 2.0 (R16)
+================================ ========================= =========================
+die                              1701.00 x 1134.00 um,     1627.29 x 1084.86 um,
+                                 1,928,934 um2             1,765,382 um2
+core                             1630.56 x 1065.96 um      1557.12 x 1016.82 um
+utilization, specification       55.81%                    61.34%
+cell area                        584,716 um2               564,919 um2
+wire length                      1,995,516 um              2,087,507 um
+overflow at global route         24, 25 after repair       0, 0 after repair
+setup slack, slow corner         +0.243 ns                 +0.054 ns
+hold slack, fast corner          +0.057 ns                 +0.010 ns
+``clk`` pin, slow / fast         0.0235 / 0.0244 pF        0.0263 / 0.0266 pF
+mean ``clk`` arrival, slow/fast  2.362 / 1.119 ns          1.772 / 0.801 ns
+port-register spread, slow       0.338 ns                  0.222 ns
+worst clock-pin slew, typical    117.6 ps                  72.5 ps
+clock network power              19.11 mW                  7.84 mW
+total power, workload window     63.79 mW                  54.35 mW
+spare cells                      none                      37 groups, 333 cells,
+                                                           0.87% of the cell area
+DRC                              23.5 min                  22.2 min
+sign-off                         SIGNOFF PASS              SIGNOFF PASS
+================================ ========================= =========================
+
+What is thin or went unchecked:
+
+- Hold at the fast corner is +0.010 ns, on ``scan_in[2]`` to
+  ``set_loader.shadow[0].row[11]``, the first flop of a chain, whose clock
+  arrives 0.14 ns after the mean at that corner. In R14 it was +0.037 ns on
+  another chain's first flop.
+- Setup is +0.054 ns, in the evaluator's first level into ``c[18]``; the
+  worst stage of the evaluator is level1_second at 6.548 ns, within the
+  25% rule (``doc/eval_stages_2.0.rst``).
+- The ``clk`` pin presents 0.0263 pF in the views' Liberty, more than
+  R14's 0.0229 pF, with the root buffer at the same place beside the pin
+  and alone on the pin's net; the cause was not traced. It is still under
+  0.030 pF.
+- The own trees were judged by the sign-off's clock, slew and fanout
+  checks only. Their skew inside one tree was not balanced beyond the
+  clustering; the sign-off's clock skew over all registers is 0.499 ns.
+- Holding 1,238 tie cells FIRM at the macro pins was checked by
+  ``check_floorplan`` and the sign-off's placement and DRC checks, not by
+  any measure of how far it pushed other cells.

@@ -270,6 +270,24 @@ table describe the runs that decided something.
      - 0, 0 after the reroute (FastRoute)
      - 0 router markers, KLayout DRC and LVS clean
      - 603,772 placed
+   * - R15
+     - bef8f3c
+     - make signoff from a clean checkout, --record: the flow's own clock trees; every clock and power target met, SIGNOFF FAIL on setup (runs/compact_release.rst)
+     - -0.066 (sign-off, release 2.0)
+     - -0.066
+     - +0.013
+     - 0, 0 after the reroute (FastRoute)
+     - 0 router markers, KLayout DRC and LVS clean
+     - 564,817 final
+   * - R16
+     - 724aac2
+     - make signoff from a clean checkout, --record: releases 1.0 to 1.2 rebuilt equal to R10's and R11's, release 2.0 SIGNOFF PASS with every own check, then --release (runs/compact_release.rst)
+     - +0.054 (sign-off, release 2.0)
+     - 0
+     - +0.010
+     - 0, 0 after the reroute (FastRoute)
+     - 0 router markers, KLayout DRC and LVS clean
+     - 564,919 final
 
 S1: the first synthesis at both multiplier counts
 -------------------------------------------------

@@ -57,19 +57,19 @@ coconut_dcu_compact,bench_queue_highest_occupancy,256
 coconut_dcu_compact,bench_shots_per_kcycle,500
 coconut_dcu_compact,bench_workload_end_ns,252883
 coconut_dcu_compact,bench_workload_start_ns,195140
-coconut_dcu_compact,cell_area_um2,603772
+coconut_dcu_compact,cell_area_um2,564919
 coconut_dcu_compact,core_area_um2,1.58331e+06
 coconut_dcu_compact,die_area_um2,1.76538e+06
-coconut_dcu_compact,excepted_endpoints,1184
+coconut_dcu_compact,excepted_endpoints,1196
 coconut_dcu_compact,exceptions,13
-coconut_dcu_compact,hold_slack_ns,0.036943
+coconut_dcu_compact,hold_slack_ns,0.010223
 coconut_dcu_compact,max_delays_ns,67.3
 coconut_dcu_compact,period_ns,7.3
-coconut_dcu_compact,power_mw,65.4453
-coconut_dcu_compact,setup_slack_ns,0.075532
+coconut_dcu_compact,power_mw,54.3489
+coconut_dcu_compact,setup_slack_ns,0.053923
 coconut_dcu_compact,synth_cells,30263
-coconut_dcu_compact,timed_endpoints,15573
-coconut_dcu_compact,wire_length_um,2.21407e+06
+coconut_dcu_compact,timed_endpoints,15574
+coconut_dcu_compact,wire_length_um,2.08751e+06
 coconut_dcu_eco,bench_cycles,34900
 coconut_dcu_eco,bench_field1_shots_per_kcycle,250
 coconut_dcu_eco,bench_field2_shots_per_kcycle,500

@@ -2,53 +2,51 @@
 
 ![Placed layout of release 2.0, 1627.29 x 1084.86 um, spare groups in magenta](doc/images/compact_placed.png)
 
-Release 2.0 (run R14, `runs/compact_release.rst`): the shot queue on the
+Release 2.0 (run R16, `runs/compact_release.rst`): the shot queue on the
 south edge, queue macro 2 under coefficient macro 0 with the shaping table
 beside them, coefficient macro 1 and the settling table on the north edge,
 the two passages through row 2 kept empty, and the spare-cell groups marked
 in magenta.
 
 Release 2.0 is release 1.2's function on an outline 8% smaller, built by
-the flow from synthesis to GDS. `make signoff
-THREADS=8 SIGNOFF_ARGS=--record RUN=R14` from a clean checkout of commit
-cfdf5bc, with an empty build folder, rebuilt releases 1.0 to 1.2 equal to runs R10 and R11 (`PASS r10-hashes`,
-`PASS r11-hashes`), built release 2.0 and ran its sign-off
-(`signoff/coconut_dcu_compact.toml`). Release 2.0 is not signed off: the
-sign-off printed SIGNOFF FAIL with 28 checks passing and `clocks` failing on
-one item (two clock pins at 189 ps of slew against 150 ps at the typical
-corner), and three of its own targets and two floorplan items are missed.
-Each stands in `signoff/pending` with its figure. Releases 1.0 to 1.2
-remain signed off as before (R9 to R11), and release 1.2 is the one to use
-until 2.0 passes.
+the flow from synthesis to GDS. `make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=R16` from a clean checkout of commit 724aac2,
+with an empty build folder, rebuilt releases 1.0 to 1.2 equal to runs R10
+and R11 (`PASS r10-hashes`, `PASS r11-hashes`), built release 2.0 and
+printed SIGNOFF PASS for it (`signoff/coconut_dcu_compact.toml`, 29 checks
+passing, `signoff/pending` empty). Every own check and every own target
+passed in the same run, and `signoff run signoff/coconut_dcu_compact.toml
+--release` then passed on its build. Release 2.0 is signed off; releases
+1.0 to 1.2 remain signed off as before (R9 to R11).
 
 ## Targets against release 2.0
 
-Every figure is from run R14, release 2.0's configuration
+Every figure is from run R16, release 2.0's configuration
 (`signoff/coconut_dcu_compact.toml`), and release 1.2's from run R11.
 
-| target | required | release 2.0 (R14) | source |
+| target | required | release 2.0 (R16) | source |
 |---|---|---|---|
 | outline | 1.5:1, at most 1,775,000 um2 | 1627.29 x 1084.86 um, 1,765,382 um2, 61.34% by the specification's definition | sign-off `goals`, `scripts/check_floorplan.tcl` |
-| setup, slow corner, 5% OCV, extracted | >= 0 | +0.076 ns (func), +6.301 ns (scan_shift) | sign-off `slack` |
-| hold, fast corner | >= 0 | +0.037 ns | sign-off `slack` |
-| mean `clk` arrival, slow corner | <= 1.9 ns (release 1.2: 2.362) | **1.985 ns, missed** (fast: 0.905 ns) | sign-off `clocks`, `scripts/check_clock_compact.py` |
-| `clk` pin capacitance | <= 0.030 pF at both corners | 0.0229 pF slow, 0.0239 pF fast | views' Liberty, `scripts/check_clock_compact.py` |
-| port registers from the mean arrival | <= 0.339 ns (release 1.2), <= 0.5 ns (sign-off) | **0.4085 ns, missed** against 0.339; passes the sign-off's 0.5 | sign-off `clocks` |
-| latency file against the sign-off's arrival | within 0.15 ns | +0.063 ns slow, +0.022 ns fast (1.922 and 0.883 ns in the file) | `scripts/check_clock_compact.py` |
-| clock network power | below 19.1 mW | 18.86 mW | sign-off `power` |
-| total power, workload window | <= 63.8 mW | **65.45 mW, missed** | sign-off `power` |
-| spare cells | a group within 200 um of every cell, about 1% of the cell area | 37 groups of 9 cells, farthest cell 172.0 um, 4,901 um2 or 0.81% of the final cell area (1.05% at placement) | `scripts/check_spares.tcl` |
-| clock slew at typical | <= 150 ps | **189.4 ps on 2 of 3463 pins, fails** | sign-off `clocks` |
+| setup, slow corner, 5% OCV, extracted | >= 0 | +0.054 ns (func), +6.284 ns (scan_shift) | sign-off `slack` |
+| hold, fast corner | >= 0 | +0.010 ns | sign-off `slack` |
+| mean `clk` arrival, slow corner | <= 1.9 ns (release 1.2: 2.362) | 1.772 ns (fast: 0.801 ns) | sign-off `clocks`, `scripts/check_clock_compact.py` |
+| `clk` pin capacitance | <= 0.030 pF at both corners | 0.0263 pF slow, 0.0266 pF fast | views' Liberty, `scripts/check_clock_compact.py` |
+| port registers from the mean arrival | <= 0.339 ns (release 1.2), <= 0.5 ns (sign-off) | 0.222 ns | sign-off `clocks` |
+| latency file against the sign-off's arrival | within 0.15 ns | +0.069 ns slow, +0.023 ns fast (1.703 and 0.778 ns in the file) | `scripts/check_clock_compact.py` |
+| clock network power | below 19.1 mW | 7.84 mW | sign-off `power` |
+| total power, workload window | <= 63.8 mW | 54.35 mW | sign-off `power` |
+| spare cells | a group within 200 um of every cell, about 1% of the cell area | 37 groups of 9 cells, farthest cell 177.1 um, 4,901 um2 or 0.87% of the final cell area (1.05% at placement) | `scripts/check_spares.tcl` |
+| clock slew at typical | <= 150 ps | 72.5 ps | sign-off `clocks` |
 | throughput, latency | 500 shots per kcycle, <= 14 cycles | 500, 13 cycles | sign-off `bench`, `goals` |
-| DRC, LVS, antennas, routing, IR drop | clean, 3% | clean, 0.12% | sign-off `drc`, `lvs`, `antenna`, `routing`, `ir` |
-| evaluator stages within 25% | spread <= 1.825 ns | 0.804 ns (`doc/eval_stages_2.0.rst`) | `scripts/report_eval_stages.tcl` |
-| registers at the SRAM pins | every cell on a macro signal net within 150 um | **a tie cell at 172.8 um, missed** | `scripts/check_floorplan.tcl` |
+| DRC, LVS, antennas, routing, IR drop | clean, 3% | clean, 0.08% | sign-off `drc`, `lvs`, `antenna`, `routing`, `ir` |
+| evaluator stages within 25% | spread <= 1.825 ns | 1.567 ns (`doc/eval_stages_2.0.rst`) | `scripts/report_eval_stages.tcl` |
+| registers at the SRAM pins | every cell on a macro signal net within 150 um | passed | `scripts/check_floorplan.tcl` |
 
 ## Targets against release 1.2
 
 Every figure is from run R11, release 1.2's configuration, unless noted.
 Release 1.1's figures are from run R10. Releases 1.0 to 1.2 keep these
-figures; R14 rebuilt their databases equal to R10's and R11's.
+figures; R16 rebuilt their databases equal to R10's and R11's.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -109,21 +107,21 @@ of release 1.2's RTL (R11).
 ## Own checks
 
 `make signoff` runs these after the sign-off command, on release 2.0's
-final layout, netlist and views (R14), and then its own targets;
+final layout, netlist and views (R16), and then its own targets;
 `make signoff-1.2` does the same for release 1.2 (R11).
 
-| check | covers | R14, release 2.0 | R11, release 1.2 |
+| check | covers | R16, release 2.0 | R11, release 1.2 |
 |---|---|---|---|
-| `scripts/check_floorplan.tcl` | die ratio and size, utilization, macro rows and orientation, keep-outs, passages (2.0), macro pin distances, pin sides and layers, routing layers, scan chains with spares apart; each release's targets (`RELEASE`) | **failed, 2 of 50 items** (`keepout` 9.98 um, mended since; `macro_pins` 172.8 um) | passed, 45 items |
+| `scripts/check_floorplan.tcl` | die ratio and size, utilization, macro rows and orientation, keep-outs, passages (2.0), macro pin distances, pin sides and layers, routing layers, scan chains with spares apart; each release's targets (`RELEASE`) | passed, 50 items | passed, 45 items |
 | `scripts/check_macro_inputs.py` | no asynchronous reset on flops that drive SRAM inputs | passed | passed |
 | `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus) | passed | passed |
 | `scripts/sim_scan_shift.sh` | shift through all eight chains at the lengths of the stitching | passed, 96 bits intact in each | passed |
 | `scripts/check_gds_topmetal2.py` | nothing on TopMetal2 | passed | passed |
 | `scripts/check_views.tcl` | hand-off views read back as the chip reads them | passed, every item | passed, every item |
-| `scripts/report_eval_stages.tcl` | the 25% rule on the evaluator stages, stage table | passed, spread 0.804 ns (`doc/eval_stages_2.0.rst`) | passed, spread 0.847 ns |
+| `scripts/report_eval_stages.tcl` | the 25% rule on the evaluator stages, stage table | passed, spread 1.567 ns (`doc/eval_stages_2.0.rst`) | passed, spread 0.847 ns |
 | `scripts/write_clone_list.tcl` | cloned registers and the registers at risk, routed slack | passed (`runs/clones_2.0.rst`) | passed (`runs/clones.rst`) |
-| `scripts/check_spares.tcl` | spare groups complete, tied, open, unchained, within 200 um of every cell; the spare list | passed, 37 groups, 172.0 um (`doc/spare_cells.rst`) | -- |
-| `scripts/check_clock_compact.py` | release 2.0's clock, power and outline targets against release 1.2's figures of R11 | **failed, 3 of 12** (arrival, port spread, total power) | -- |
+| `scripts/check_spares.tcl` | spare groups complete, tied, open, unchained, within 200 um of every cell; the spare list | passed, 37 groups, 177.1 um (`doc/spare_cells.rst`) | -- |
+| `scripts/check_clock_compact.py` | release 2.0's clock, power and outline targets against release 1.2's figures of R11 | passed, 12 of 12 | -- |
 | `make r10-hashes`, `make r11-hashes` | releases 1.0 and 1.1 rebuilt byte for byte as in R10, release 1.2's `eco.def` as in R11 | passed | r10-hashes passed |
 | `scripts/check_coef_bound.py` | release 1.2's ECO targets (`make signoff-1.2`) | -- | passed |
 | `scripts/check_clock_root.py` | release 1.1's ECO targets against release 1.0 (`make signoff-1.1`) | -- | passed in R10 |
@@ -159,15 +157,24 @@ registers and the throughput are judged by the sign-off command (`clocks`,
 - Global route uses FastRoute in release 2.0; CUGR, which 1.x needs, found
   651 to 1,579 overflows on the new plans where FastRoute found none.
 - The clock tree is built on a planned trunk (`flow/clock_trunk.tcl`): a
-  root buffer beside the pin, a spine, two hubs and eight branches with the
-  clock gates on them, and the tree builder only below the gates and the
-  free buffers. `flow/clock_balance.tcl` balances the trees against each
-  other. No ECO after routing is needed for the root.
+  root buffer beside the pin, a spine, two hubs, a hub for the SRAM clocks
+  and eight branches with the clock gates on them. The trees below the
+  gates, the free buffers and cfg_clk are the flow's own
+  (`flow/clock_subtrees.tcl`), clustered round the macros, and each gate
+  first moves among its registers; the tree builder is not run on release
+  2.0. `flow/clock_balance.tcl` moves late trees up to the hubs and
+  balances the rest against the mean. No ECO after routing is needed for
+  the root. Against R14's H-trees this took the mean arrival from 1.985 to
+  1.772 ns and the clock power from 18.86 to 7.84 mW (R16).
 - 37 groups of spare cells, nine cells each, are placed after stitching
   (`flow/spares.tcl`), within 200 um of every cell, and listed in
   `doc/spare_cells.rst`.
 - The flow's last ECO stage routes only the nets of the cells that it
-  changed (`flow/eco_route.tcl`) and reports them and the minutes.
+  changed (`flow/eco_route.tcl`) and reports them and the minutes. Since
+  the resized cells keep their routes, it adds a second resizing pass on
+  paths below 0.1 ns (R16: 43 cells resized, 301 nets in 9.3 minutes).
+- Tie cells that drive a macro pin are held in place after placement, so
+  that later legalization cannot push them beyond the 150 um bound.
 - The passages through row 2 are hard blockages after global placement,
   so no cell stands in them.
 - Each power grid has its own feed points; the `[power]` table moved out of
@@ -236,7 +243,7 @@ registers and the throughput are judged by the sign-off command (`clocks`,
 
 | release | commit | run | built by | configuration | sign-off |
 |---|---|---|---|---|---|
-| 2.0 | cfdf5bc | R14 | `make final-2.0 gds-2.0`: the flow from the patched RTL, `build/flow/compact` | `signoff/coconut_dcu_compact.toml` | SIGNOFF FAIL (clock slew at typical); own targets missed, `signoff/pending` |
+| 2.0 | 724aac2 | R16 | `make final-2.0 gds-2.0`: the flow from the patched RTL, `build/flow/compact` | `signoff/coconut_dcu_compact.toml` | SIGNOFF PASS, and with `--release` |
 | 1.2 | ab5e1fe | R11 | `make eco-1.2` on release 1.1's final database, RTL `make rtl-1.2` | `signoff/coconut_dcu_bound.toml` | SIGNOFF PASS, and with `--release` |
 | 1.1 | c784476 | R10 (rebuilt equal in R11) | `make eco` on release 1.0's final database | `signoff/coconut_dcu_eco.toml` | SIGNOFF PASS in R10, and with `--release` |
 | 1.0 | 981b8be | R9 (rebuilt equal in R10 and R11) | `make gds` | `signoff/coconut_dcu.toml` | SIGNOFF PASS in R9, with `--release`, and again in R10 |
@@ -270,13 +277,14 @@ in `build/views-1.2` and so on.
 their insertion delay, budgets, resets, scan, supplies and the IR share, SRAM
 settings and the views, with a section on release 2.0. `doc/spec.rst` is
 the specification, `doc/eval_stages.rst` and `doc/eval_stages_2.0.rst`
-the generated stage tables of releases 1.2 (R11) and 2.0 (R14),
+the generated stage tables of releases 1.2 (R11) and 2.0 (R16),
 `runs/clones.rst` and `runs/clones_2.0.rst` the generated clone lists, and
-`doc/spare_cells.rst` the generated spare list of R14.
+`doc/spare_cells.rst` the generated spare list of R16.
 
-What was run: for release 2.0, R14 as above and a rehearsal of its sign-off
-on R12's final database (`runs/compact_release.rst`); `--release` was not
-run on 2.0, since its sign-off failed. For release 1.2, R11 and
+What was run: for release 2.0, R16 as above and `signoff run
+signoff/coconut_dcu_compact.toml --release` on its build (SIGNOFF PASS, 30 checks with `record`, 9 minutes),
+after the failed record runs R14 and R15 (`runs/compact_release.rst`). For
+release 1.2, R11 and
 `signoff run signoff/coconut_dcu_bound.toml --release` on its build
 (SIGNOFF PASS); for releases 1.1 and 1.0, R10 and R9. CI (`make ci`, below)
 ran on a clean checkout of commit f4e64be with an empty `HOME`: exit 0 in
@@ -286,18 +294,16 @@ boxes, and their timing rests on the kit's Liberty models).
 
 ## Known weaknesses
 
-- Release 2.0 is not signed off (R14): clock slew at the typical corner on
-  two pins, the mean `clk` arrival (1.985 ns against 1.9), the port-register
-  spread (0.4085 ns against 0.339) and total power (65.45 mW against 63.79)
-  miss, and `check_floorplan` fails on a tie cell 172.8 um from its SRAM
-  pin. `signoff/pending` lists them with their causes as far as they are
-  known, and `runs/compact_release.rst` the next step for the clock (a hub
-  for the SRAM clocks and late trees moved up to the hubs, tried at the
-  clock tree step only). Two routed attempts were made at the clock targets,
-  not three.
-- Commit f4e64be cuts release 2.0's rows 0.5 um wider than the halo, after
-  R14 found a row 9.98 um from coefficient macro 0. No routed run has used
-  it, so a rebuild from the last commit differs from R14.
+- Release 2.0's hold slack at the fast corner is +0.010 ns (R16), on
+  `scan_in[2]` into the first flop of a chain, whose clock arrives 0.14 ns
+  after the mean; setup is +0.054 ns, in the evaluator's first level. Both
+  pass, with less room than release 1.2's +0.057 and +0.243 ns.
+- Release 2.0's own clock trees are checked by the sign-off's clock, slew
+  and fanout checks and by the balance step's placement estimate; their
+  skew inside one tree rests on the clustering alone (sign-off clock skew
+  over all registers 0.499 ns in R16).
+- The `clk` pin of release 2.0 presents 0.0263 pF in R16 against 0.0229 pF
+  in R14, with the root buffer at the same place; the cause was not traced.
 - Release 2.0's `dac_*` pins crowd the lowest 45 um of their edge region,
   and the port buffer of `dac_data[8]` stands 132 um from its pin (1.x:
   85 um at most); the views give each port a lumped load from its buffer.
@@ -405,7 +411,7 @@ with R10's and R11's, builds release 2.0's views, runs its sign-off on
 `SIGNOFF_JOBS` cores (14 unless set), then the own checks on release 2.0
 and its targets (`scripts/check_clock_compact.py`). `make signoff
 SIGNOFF_ARGS=--record` renews release 2.0's rows of `runs/signoff.csv`, and
-`RUN=R14` names the run in the generated tables. R14 took 80 minutes
+`RUN=R16` names the run in the generated tables. R16 took 81 minutes
 with `THREADS=8`. Start it with `HOME` set (an empty value
 serves): the kit's magic, which the sign-off's LVS runs, crashes when
 `HOME` is unset (runs R7 and R8).
