@@ -282,13 +282,14 @@ the generated stage tables of releases 1.2 (R11) and 2.0 (R16),
 `doc/spare_cells.rst` the generated spare list of R16.
 
 What was run: for release 2.0, R16 as above and `signoff run
-signoff/coconut_dcu_compact.toml --release` on its build (SIGNOFF PASS, 30 checks with `record`, 9 minutes),
-after the failed record runs R14 and R15 (`runs/compact_release.rst`). For
-release 1.2, R11 and
-`signoff run signoff/coconut_dcu_bound.toml --release` on its build
-(SIGNOFF PASS); for releases 1.1 and 1.0, R10 and R9. CI (`make ci`, below)
-ran on a clean checkout of commit f4e64be with an empty `HOME`: exit 0 in
-22 minutes, with both floorplan checks passing (release 2.0: 50 items). What was not: no flat timing with a chip, no
+signoff/coconut_dcu_compact.toml --release` on its build (SIGNOFF PASS, 30
+checks with `record`, 9 minutes), after the failed record runs R14 and R15
+(`runs/compact_release.rst`). For release 1.2, R11 and `signoff run
+signoff/coconut_dcu_bound.toml --release` on its build (SIGNOFF PASS); for
+releases 1.1 and 1.0, R10 and R9. CI (`make ci`, below) ran on a clean
+checkout of commit 10ab5f3 with an empty `HOME`: exit 0 in 24 minutes, with
+both floorplan checks passing (release 2.0: 50 items); later commits change
+the README only. What was not: no flat timing with a chip, no
 silicon, and no analysis of the SRAMs' insides (LVS treats them as black
 boxes, and their timing rests on the kit's Liberty models).
 
