@@ -4,9 +4,11 @@ scan_out in the four-state run: release 2.0
 Release 2.1 holds every ``scan_out`` bit at 0 while ``test_mode`` is low.
 The four-state run checks this when ``SAMPLE_SCAN_OUT=1`` is set: it then
 also samples ``scan_out[7:0]`` at every falling ``clk`` edge after reset,
-with ``test_mode`` low throughout, and fails on any bit that is X, Z or 1,
-or when no shot was taken during the run. Without the variable the run is
-the one that releases 1.0 to 2.0 sign off, because in those releases
+with ``test_mode`` low throughout, and fails on any bit that is X, Z or 1.
+With or without it, the run fails unless a shot was taken, a
+``dac_valid`` cycle was seen and the register read was acknowledged.
+Without the variable the run is the one that releases 1.0 to 2.0 sign
+off, because in those releases
 ``scan_out`` follows the last flop of each chain and those flops have no
 reset (Design review, DR-20). We ran the option once on release 2.0's
 netlist of run R16 to see it fail there:

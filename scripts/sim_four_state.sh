@@ -46,8 +46,10 @@ done
 
 # BENCH
 # Idle inputs, both resets from the first nanosecond for their minimum length
-# with clocks running, then a few shots and one register read. Every control
-# output is sampled at each falling edge of its clock.
+# with clocks running, then eight shots and one register read. Every control
+# output is sampled at each falling edge of its clock. The run passes only
+# when traffic flowed while the outputs were sampled: at least one shot
+# taken, one dac_valid cycle seen and the register read acknowledged.
 cat > "$work/four_state_bench.sv" <<EOF
 \`timescale 1ns/10ps
 module four_state_bench;
@@ -64,7 +66,7 @@ module four_state_bench;
   wire [107:0] dac_data;
   wire [31:0] reg_rdata;
   wire [7:0] scan_out;
-  integer samples = 0, unknown = 0, checking = 0, shots = 0, acks = 0;
+  integer samples = 0, unknown = 0, checking = 0, shots = 0, valids = 0, acks = 0;
 
   coconut_dcu dut (.*);
 
@@ -80,6 +82,7 @@ module four_state_bench;
   endtask
 
   always @(posedge clk) if (checking && shot_valid && shot_ready === 1'b1) shots++;
+  always @(posedge clk) if (checking && dac_valid === 1'b1) valids++;
   always @(posedge reg_ack) if (checking) acks++;
 
   // scan_out is test data, not a control output. Up to release 2.0 it shows
@@ -156,7 +159,7 @@ module four_state_bench;
     end
     \$display("SCAN_OUT samples %0d unknown %0d ones %0d wrong %b", scan_samples, scan_unknown, scan_ones, scan_wrong);
 \`endif
-    \$display("RESULT samples %0d unknown %0d shots %0d acks %0d", samples, unknown, shots, acks);
+    \$display("RESULT samples %0d unknown %0d shots %0d valids %0d acks %0d", samples, unknown, shots, valids, acks);
     \$finish;
   end
 endmodule
@@ -172,10 +175,24 @@ iverilog -g2012 "${defines[@]}" -o "$work/four_state.vvp" -s four_state_bench \
 timeout 1800 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1 || fail "vvp failed or timed out, see $work/sim.log"
 grep '^UNKNOWN' "$work/sim.log"
 result=$(grep '^RESULT' "$work/sim.log") || fail "no result line in $work/sim.log"
-read -r _ _ samples _ unknown _ shots _ acks <<< "$result"
-[ "$samples" -gt 0 ] 2>/dev/null || fail "no sample taken ($result)"
+read -r tag _ samples _ unknown _ shots _ valids _ acks extra <<< "$result"
+for count in "$samples" "$unknown" "$shots" "$valids" "$acks"; do
+  [[ $count =~ ^[0-9]+$ ]] || fail "result line not understood: $result"
+done
+[ -z "$extra" ] || fail "result line not understood: $result"
+[ "$samples" -gt 0 ] || fail "no sample taken ($result)"
 if [ "$unknown" -ne 0 ]; then
   fail "$unknown of $samples samples of shot_ready, dac_valid, reg_ack unknown after reset ($reset_cycles cycles of each clock, flop outputs delayed $clock_to_q ns)"
+fi
+# TRAFFIC
+# Outputs that never move prove nothing: a netlist held in reset, with its
+# outputs tied or with a hung handshake gives known samples too.
+idle=()
+[ "$shots" -gt 0 ] || idle+=("0 shots taken (shot_valid never met shot_ready at a clk edge)")
+[ "$valids" -gt 0 ] || idle+=("0 dac_valid cycles seen")
+[ "$acks" -gt 0 ] || idle+=("0 register acknowledges (reg_ack never rose for the read)")
+if [ ${#idle[@]} -gt 0 ]; then
+  fail "no traffic while sampling: $(IFS=';'; echo "${idle[*]}" | sed 's/;/; /g') ($result)"
 fi
 
 # SCAN OUTPUTS
@@ -185,10 +202,9 @@ if [ "$sample_scan_out" = 1 ]; then
   scan_result=$(grep '^SCAN_OUT' "$work/sim.log") || fail "no scan_out result line in $work/sim.log"
   read -r _ _ scan_samples _ scan_unknown _ scan_ones _ scan_wrong <<< "$scan_result"
   [ "$scan_samples" -gt 0 ] 2>/dev/null || fail "no sample of scan_out taken ($scan_result)"
-  [ "$shots" -gt 0 ] || fail "no shot taken, so scan_out was not sampled with shots in flight ($result)"
   if [ "$scan_unknown" -ne 0 ] || [ "$scan_ones" -ne 0 ]; then
     fail "scan_out not 0 with test_mode low after reset: bits $scan_wrong (scan_out[7:0]) wrong, $scan_unknown of $((scan_samples * 8)) bit samples X or Z and $scan_ones at 1"
   fi
   scan_note="; $scan_samples samples of scan_out[7:0] with test_mode low, every bit 0"
 fi
-echo "PASS sim_four_state: $samples samples of shot_ready, dac_valid, reg_ack over $cycles cycles after reset ($reset_cycles cycles of each clock), none X or Z ($shots shots taken, $acks register acknowledges); flop outputs delayed $clock_to_q ns$scan_note"
+echo "PASS sim_four_state: $samples samples of shot_ready, dac_valid, reg_ack over $cycles cycles after reset ($reset_cycles cycles of each clock), none X or Z ($shots shots taken, $valids dac_valid cycles, $acks register acknowledges); flop outputs delayed $clock_to_q ns$scan_note"
