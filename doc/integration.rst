@@ -313,7 +313,15 @@ clk       ``clk``     7.30 ns  40 ns        pipeline and all seven SRAMs
 cfg_clk   ``cfg_clk`` 20 ns    40 ns        register-port front end only
 ========= =========== ======== ============ ==================================
 
-The two clocks are asynchronous, and the chip need not relate them. Inside
+The two clocks are asynchronous, and the chip need not relate their phases.
+The register port's timing and reset rules hold for a ``clk`` period from
+1/3 to 2 times the ``cfg_clk`` period (0.365 at the rated clocks). Below
+1/3 the front end can load ``reg_rdata`` while a read repeated after an
+``rst_n`` that cut its acknowledge reloads the compute side's read data;
+above 2 the front end's request, low for the reset and about four
+``cfg_clk`` cycles after ``cfg_rst_n``, can end before the compute side has
+seen it fall (Coconut-DCU interface, Register port timing). ``cfg_clk`` may
+stop while ``reg_req`` and ``reg_ack`` are both low. Inside
 the block the constraints take 0.22 ns (clk) and 0.60 ns (cfg_clk) of setup
 uncertainty, 0.05 ns of hold uncertainty and 5% OCV on cells and wires.
 

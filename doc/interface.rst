@@ -49,7 +49,9 @@ shots in the queue or 3 entries in the list, but the queue does fill to 256
 shots and the list to 4 entries. A shot counts in the queue from the edge
 after its transfer until issue reads it. A marker counts in the list until
 issue reads the first shot of its field, and a marker that replaces the
-previous one takes no new entry.
+previous one takes no new entry. A marker counts as a possible new entry in
+the cycle after its transfer even where it replaces the tail, so
+``shot_ready`` can also drop for one cycle with 2 entries.
 
 ``shot_ready`` goes low at once when ``rst_n`` falls. It first rises at the
 fifth ``clk`` edge after ``rst_n`` rises.
@@ -104,8 +106,11 @@ reserved. They read zero and ignore writes.
 
 After ``rst_n`` the status reads zero shots, one list entry (the reset
 entry, set 0 at queue address 0) and set 0. A trailing marker counts as a
-list entry. A status read is a snapshot taken when the compute side performs
-the access.
+list entry. A status or count read shows the state after ``clk`` edge 3 of
+its transfer (edges as counted in Register port timing). ``status[21:16]``
+takes a field's set at ``clk`` edge 2 after the queue read of its first
+shot, and the count includes a shot from the ``clk`` edge that ends its
+``dac_valid`` cycle.
 
 The tables and coefficient memories are undefined after power-up, and
 neither reset changes them. The user must write every entry in use.
@@ -152,6 +157,20 @@ and ``clk`` edges from the first ``clk`` edge after the front end starts
 taken by the first ``cfg_clk`` edge after it, which lies floor((a - 1) r) + 1
 to floor(a r) + 1 ``cfg_clk`` cycles after the start, with r the ``clk``
 period over the ``cfg_clk`` period (0.365 at 137 and 50 MHz).
+
+The register port's timing and reset rules hold for r from 1/3 to 2. At the
+low end, when ``rst_n`` cuts the compute side's acknowledge of a read that
+the front end has already seen, the front end loads ``reg_rdata`` two
+``cfg_clk`` cycles after its synchronizer first sees the acknowledge, and a
+read repeated after a minimum-length ``rst_n`` reloads the compute side's
+read data nine ``clk`` edges after ``rst_n`` fell; the two can meet once the
+``cfg_clk`` period exceeds 3.5 ``clk`` periods, and ``reg_rdata`` can then
+take a mixed word. At the high end, after ``cfg_rst_n`` cuts a transfer, the
+compute side must see the front end's request fall before the next transfer
+starts, and the request stays low only for the reset and about four
+``cfg_clk`` cycles after it. With the ``clk`` period six times the
+``cfg_clk`` period or more, a transfer that followed a cut could take the
+cut transfer's acknowledge and not be performed.
 
 - The front end starts at ``cfg_clk`` edge 1. After ``cfg_rst_n`` it starts
   no earlier than the fourth ``cfg_clk`` edge after the first edge at which
@@ -239,9 +258,14 @@ cycles before its ``dac_valid`` edge.
      - The read takes slot S and returns the word as of slot S. Shots are
        not changed.
    * - Register coefficient access and the set loader
-     - The loader goes first. The access waits until the loader issues no
-       read and then takes about four ``clk`` cycles. The loader never waits,
-       and a read returns the word in the macro when the access is made.
+     - From release 1.2 a waiting access is issued ahead of a load start or
+       restart, after any rows still to be read of a load in progress, and
+       then takes about four ``clk`` cycles. It delays the loader by at most
+       one cycle, so a coefficient read or write can cost the next field's
+       first shot one issue slot. A read returns the word in the macro when
+       the access is made. In releases 1.0 and 1.1 the loader goes first:
+       the access waits until the loader issues no read, and the loader
+       never waits.
    * - Register coefficient write and a field whose set is being loaded or
        is still to be loaded
      - A write acknowledged before the queue read of the field's first shot
@@ -267,7 +291,12 @@ cycles before its ``dac_valid`` edge.
        first shot of the head's field.
    * - Consecutive markers with no shot between them
      - The last marker takes effect, and the sets of the earlier ones are
-       never used. A load already started for a replaced set restarts.
+       never used. A load already started for a replaced set restarts. The
+       load of the last marker's set starts or restarts no earlier than the
+       second cycle after that marker's transfer edge, as for a marker into
+       an empty list, so the field's first shot is read no earlier than five
+       edges after that marker (``dac_data`` no earlier than 15 cycles after
+       it).
    * - Trailing marker with no shot after it
      - It waits in the list and takes effect with the next shot.
    * - Register read and register write to the same address
@@ -312,30 +341,33 @@ goes low at once and no request is taken while ``cfg_rst_n`` is low. The shot
 path runs on undisturbed. A transfer cut by the reset may or may not be
 performed. After the release the front end takes a new request once its
 reset synchronizer has released and the compute side's acknowledge of any
-earlier transfer has fallen.
+earlier transfer has fallen. A ``reg_req`` that is still high when the
+front end leaves reset is taken as a new transfer.
 
 The minimum lengths are given with the clock running.
 
 ================ =================== =======================================
 reset            minimum             reason
 ================ =================== =======================================
-``rst_n`` low    4 ``clk`` cycles    The asynchronously reset flops clear
-                 (29.2 ns)           at once. The synchronous reset reaches
-                                     every flop that drives a macro pin or a
-                                     clock-gate enable through two plain
-                                     flops that sample the asynchronous
-                                     fall. It is asserted by the second
-                                     edge, the state clears at the third
-                                     and the macros see inactive enables
-                                     at the fourth.
+``rst_n`` low    4 ``clk`` cycles    The asynchronously reset flops clear at
+                 (29.2 ns)           once. The synchronous reset reaches the
+                                     state behind the macro pins and the
+                                     clock-gate enables, but for two gates
+                                     (specification, Clocking and reset),
+                                     through two plain flops that sample the
+                                     asynchronous fall. It is asserted by
+                                     the second edge, the state clears at
+                                     the third and the macros see inactive
+                                     enables at the fourth.
 ``cfg_rst_n``    4 ``cfg_clk``       The front end clears at once, and its
-low              cycles (80 ns)      request falls. Four ``cfg_clk`` cycles
-                                     are about eleven ``clk`` cycles, much
-                                     longer than the compute side needs to
-                                     see the request fall through its
-                                     synchronizer and cancel the cut
-                                     transfer. The release then passes the
-                                     two-flop reset synchronizer.
+low              cycles (80 ns)      request falls. At the rated clocks four
+                                     ``cfg_clk`` cycles are about eleven
+                                     ``clk`` cycles, much longer than the
+                                     compute side needs to see the request
+                                     fall through its synchronizer and
+                                     cancel the cut transfer. The release
+                                     then passes the two-flop reset
+                                     synchronizer.
 ================ =================== =======================================
 
 In test mode (``test_mode`` high) both synchronizers are bypassed and each
@@ -380,6 +412,10 @@ with six it comes five cycles after it instead of three. Fields of two or
 more shots run at full rate.
 
 A shaping or settling access costs one issue slot (two cycles with nine
-multipliers, three with six). Other registers and coefficient accesses cost
-no slot, apart from a write to the set of the next field, which can hold
-that field's first shot as stated above.
+multipliers, three with six). From release 1.2 a coefficient access is
+issued ahead of a load start or restart and delays the loader by at most
+one cycle, so a coefficient read or write can cost the next field's first
+shot one issue slot, and a write to the set of the next field can hold that
+field's first shot as stated above. Other registers cost no slot. In
+releases 1.0 and 1.1 coefficient accesses cost no slot, apart from a write
+to the set of the next field.

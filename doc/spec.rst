@@ -539,19 +539,26 @@ loads onto its output (``clk_root``). We chose the cell from the load:
   edge, the kit allows 2.5 ns at their inputs, and the slew at the register
   clock pins stays as in release 1.0, so one stage serves.
 
-Each reset passes ``dcu_reset_sync``. Two flops cleared asynchronously by the
-pin give ``rst_n_async``, which asserts at once and is released at the
+Each reset passes ``dcu_reset_sync``. Two flops cleared asynchronously by
+the pin give ``rst_n_async``, which asserts at once and is released at the
 second clock edge. Two more flops without reset give ``rst_n_sync``, whose
 assertion is synchronized as well. In the ``clk`` domain ``rst_n_async``
-clears ``shot_ready``, the evaluator, subfield and output pipelines,
+clears ``shot_ready``, the output unit's shot cycles (``shot_history``),
 ``dac_valid``, ``dac_data``, the shot counter and the status set.
-``rst_n_sync`` resets all state that reaches a macro pin or a clock-gate
-enable: the queue pointers, the marker list, issue, the shaping and settling
-control, the register bank and the set loader (Design review, R-1). The
+``rst_n_sync`` resets the queue pointers, the marker list, issue, the
+evaluator, the subfield unit, the shaping and settling control, the register
+bank and the set loader (Design review, R-1). Every macro input and every
+clock-gate enable is driven from state on ``rst_n_sync``, from flops without
+reset or from input pins, and not from a flop on ``rst_n_async``, with two
+exceptions: ``dac_gate`` in ``dcu_output`` takes its enable from
+``shot_history``, and ``count_gate`` in ``dcu_reg_bank`` from ``dac_valid``.
+The registers behind those two gates, ``dac_data`` and the shot counter,
+clear on ``rst_n_async`` themselves; a register without asynchronous reset
+behind either gate would see its enable change between ``clk`` edges. The
 flops that drive macro enables, address, data and mask take no asynchronous
-reset (Design review, DR-9). In the ``cfg_clk`` domain ``rst_n_async`` clears
-the front end, and ``rst_n_sync`` is unused. In scan test (``test_mode``
-high) both outputs follow the pin directly.
+reset (Design review, DR-9). In the ``cfg_clk`` domain ``rst_n_async``
+clears the front end, and ``rst_n_sync`` is unused. In scan test
+(``test_mode`` high) both outputs follow the pin directly.
 
 We stitch eight chains by location. Chain 7 holds every ``cfg_clk`` flop, and
 chains 0 to 6 divide the ``clk`` flops along one serpentine path over the
