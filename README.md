@@ -146,7 +146,7 @@ signoff-1.2` for release 1.2 (R11).
 |---|---|---|---|---|
 | `scripts/check_floorplan.tcl` | die ratio and size, utilization, macro rows and orientation, keep-outs, passages (2.0), macro pin distances, pin sides and layers, routing layers, scan chains with spares apart and through gates held by `test_mode` or ties; each release's targets (`RELEASE`) | passed, 50 items | passed, 50 items | passed, 45 items |
 | `scripts/check_macro_inputs.py` | no asynchronous reset on flops that drive SRAM inputs | passed | passed | passed |
-| `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus); with `SAMPLE_SCAN_OUT=1` (2.1), `scan_out` at 0 | passed, `scan_out` 0 in 234 samples | passed (with the option: failed, `runs/scan_out_four_state_2.0.rst`) | passed |
+| `scripts/sim_four_state.sh` | no X or Z on the control outputs after reset (Icarus), and fails unless a shot was taken, a `dac_valid` cycle seen and the register read acknowledged; with `SAMPLE_SCAN_OUT=1` (2.1), `scan_out` at 0 | passed in R18: 554 samples, 8 shots, 8 `dac_valid` cycles, 1 acknowledge; `scan_out` 0 in 234 samples | passed in R18 on 2.0's netlist rebuilt as in R16: 554 samples, 8 shots, 8 `dac_valid` cycles, 1 acknowledge (with the option: failed, `runs/scan_out_four_state_2.0.rst`) | passed in R18 on 1.2's netlist rebuilt as in R11: the same counts |
 | `scripts/sim_scan_shift.sh` | shift through all eight chains at the lengths of the stitching | passed, 96 bits intact in each | passed, 96 bits intact in each | passed |
 | `scripts/check_gds_topmetal2.py` | nothing on TopMetal2 | passed | passed | passed |
 | `scripts/check_views.tcl` | hand-off views read back as the chip reads them; with `SHIFT_VIEWS=1` (2.1), the shift models' `scan_out` arcs within the shift budget | passed, every item | passed, every item | passed, every item |
@@ -170,7 +170,8 @@ S); `scripts/check_spares.tcl` on a used nand2 with B left on its tie, on a
 tie left with no load, on a wrong used list, on `dont_touch` cleared on
 unused cells and on a tie with ten loads; `scripts/sim_four_state.sh` with
 the option on 2.0's netlist and on mock netlists with one gate's select
-tied high; `scripts/sim_scan_shift.sh` on a mock with one gate closed;
+tied high, and with or without it on stand-in netlists whose `shot_ready`,
+`dac_valid` or `reg_ack` is tied to 0 (each count named); `scripts/sim_scan_shift.sh` on a mock with one gate closed;
 `scripts/check_views.tcl` on a shift model without one `scan_out` arc, on a
 budget set tighter than an arc and on missing shift models;
 `scripts/mask_changes.py` on a GDS with an Activ shape added and with a
@@ -460,6 +461,11 @@ boxes, and their timing rests on the kit's Liberty models).
   four-state run samples only the control outputs. Release 2.1 holds it at
   0; its four-state run samples it at every `clk` edge only, so a glitch
   between samples is not seen, and no chain tail held at 1 was tested.
+- The four-state run needs at least one shot taken, one `dac_valid` cycle
+  and one register acknowledge; it does not compare the counts with the
+  eight shots offered, nor check `dac_data` or `reg_rdata`, so a netlist
+  that delivers some of the shots passes it. The function is held by the
+  bench and the sign-off's gate-level simulation, not by this run.
 - Release 2.1's chain trace in `scripts/check_floorplan.tcl` checks what a
   gate's other inputs are wired to, not the gate's function: a mux with the
   chain on A0, or a nand2 whose B stayed on its tie, would pass it. The
@@ -547,7 +553,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on release
 patched lines (`tb/run_patch_mutants.sh`), the flow through placement with
 its checks for release 1.0 and for release 2.0 (`make place-2.0`), with
 `signoff run --early` on each placed database, the floorplan and scan
-check of each release and the macro-input reset query. `make eco` builds
+check of each release, the macro-input reset query and the four-state run on
+release 1.0's synthesized netlist (CI of commit ebdb151: passed, 554
+samples, 8 shots, 8 `dac_valid` cycles, 1 acknowledge; exit 0 in 16
+minutes). `make eco` builds
 release 1.1 from release 1.0's final database, and `make eco-1.2` release
 1.2 from 1.1's, each building what it starts from if it is absent. `make
 final-2.0` and `make gds-2.0` build release 2.0 in `build/flow/compact`.
@@ -560,7 +569,8 @@ runs its sign-off on `SIGNOFF_JOBS` cores (14 unless set), then the own
 checks on release 2.1 and its targets (`make scan-gate-check`). `make
 signoff SIGNOFF_ARGS=--record` renews release 2.1's rows of
 `runs/signoff.csv`, and `RUN=R17` names the run in the generated tables.
-R17 took 98 minutes with `THREADS=8` (R16, which signed off 2.0, 81). Start it with `HOME` set (an empty value
+R17 took 98 minutes with `THREADS=8` (R16, which signed off 2.0, 81; R18,
+the same command without `--record` on a later machine, 67). Start it with `HOME` set (an empty value
 serves): the kit's magic, which the sign-off's LVS runs, crashes when
 `HOME` is unset (runs R7 and R8).
 
